@@ -184,6 +184,7 @@ picture: $(BUILD)/3_3_place.odb scripts/placement_image.py
 # Back end: clock tree, routing, final views
 # ----------------------------------------------------------------------------
 include flow/back_end.mk
+include flow/signoff.mk
 
 # ----------------------------------------------------------------------------
 # Project tests, the CI command
@@ -191,7 +192,7 @@ include flow/back_end.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: test test-function test-early
-test: test-function ci-place check-cases test-early
+test: test-function xprop ci-place check-cases test-early
 
 test-function:
 	python3 model/gen_cases.py --check

@@ -14,10 +14,12 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. They worked concrete
 cases through it, recomputed its budgets and reported only faults that they
 could show with a failing case. A second review of the changed design found
-the cases C1 to C5. Every finding of both reviews is listed below. Section
+the cases C1 to C5. The floorplan change of run 6, which widens the channels,
+was reviewed in the same way from the requirements, the plan and the change,
+and its findings are F1 to F4. Every finding is listed below. Section
 numbers refer to the GROUSE-MLE Block Specification. The last column names
-the testbench run that covers the finding, or for DR-10 and DR-11 the record
-of the trial synthesis and placement.
+the testbench run that covers the finding, or for DR-10, DR-11 and F1 to F4
+the implementation run whose record shows it.
 
 +--------+----------+----------------------------------------------+----------------------------------------------+----------------+------------------+
 | Case   | Severity | Failing case                                 | Fix, or reason for none                      | Status         | Covered by       |
@@ -108,6 +110,27 @@ of the trial synthesis and placement.
 |        |          | broke the parity shared with the count.      | alone. LIMIT_WRITE and COUNT_WRITE can write | and design     | injection,       |
 |        |          |                                              | a field with inverted parity for test        |                | COUNT_WRITE      |
 |        |          |                                              | (sections 2.5 and 6).                        |                | repair)          |
++--------+----------+----------------------------------------------+----------------------------------------------+----------------+------------------+
+| F1     | Serious  | With channels of 60 um, 882 nets cross the   | The outer banks stand on the core's edges    | Fixed in the   | Run 6 global     |
+|        |          | lower mouth and 901 the upper one, against   | and the inner banks back to back, so each    | specification  | route            |
+|        |          | about 286 horizontal tracks. Global routing  | channel is about 372 um high and its mouth   | and floorplan  |                  |
+|        |          | overflowed by 16,000 to 38,000 in runs 2 to  | has about 1,770 tracks on Metal3 and Metal5  |                |                  |
+|        |          | 5, whatever was done at the mouths.          | (section 11.2).                              |                |                  |
++--------+----------+----------------------------------------------+----------------------------------------------+----------------+------------------+
+| F2     | Serious  | Exclusive fences on the channels keep every  | No fences. Cells never lie on a bank, so a   | Fixed in the   | Run 6 placement, |
+|        |          | cell that the tools add (tree, tie and hold  | way's cells lie in its channel or the west   | specification  | floorplan check  |
+|        |          | buffers) out of the channels, and the west   | strip, which the floorplan check holds       | and flow       |                  |
+|        |          | strip overfills. A fenced trial placement    | (section 11.3).                              |                |                  |
+|        |          | missed setup by 12.2 ns on smeared logic.    |                                              |                |                  |
++--------+----------+----------------------------------------------+----------------------------------------------+----------------+------------------+
+| F3     | Minor    | A bank flush with the core edge leaves less  | Every bank keeps a 5 um keep-out in which no | Fixed in the   | Run 6 detailed   |
+|        |          | than a row at its pin edge. A strap's via    | row lies, so no rail or via stack comes      | floorplan      | route            |
+|        |          | stack landing on the nearest rail could      | nearer its pins than that.                   |                |                  |
+|        |          | block the escape of the five control pins    |                                              |                |                  |
+|        |          | that lie within 3.6 um.                      |                                              |                |                  |
++--------+----------+----------------------------------------------+----------------------------------------------+----------------+------------------+
+| F4     | Minor    | The far way's result travels about 2.2 mm to | The figure is corrected (section 14.3).      | Fixed in the   | Run 6 timing     |
+|        |          | the hit select, not 1.6 mm.                  |                                              | specification  |                  |
 +--------+----------+----------------------------------------------+----------------------------------------------+----------------+------------------+
 
 The second review's cases change the learn, sweep, count and mailbox rules.

@@ -679,21 +679,29 @@ placement fixes the cell area and therefore the outline.
 11.2 Macro Block
 ----------------
 
-Each way is a slice of two macros facing each other across a channel of
-about 60 um. Bank 0 lies below in orientation MX with its pins up, and bank 1
-lies above in R0 with its pins down. The channel holds the capture registers
-of both banks along the pin edges, the bank select, the tag compare, the
-masks and the write data registers. A slice is 2 x 191.34 + 60 = 443 um
-high.
+Each way is a slice of two macros facing each other across a channel. Bank 0
+lies below in orientation MX with its pins up, and bank 1 lies above in R0
+with its pins down. The channel holds the capture registers of both banks
+along the pin edges, the bank select, the tag compare, the masks and the
+write data registers.
 
-The four slices form a 2 x 2 block at the east edge, centred vertically.
-Ways 0 and 2 form the lower row and ways 1 and 3 the upper row. The two
-columns are 40 um apart, and the slices of one column lie back to back with a
-gap of 20 um. The block is therefore 2 x 784.48 + 40 = 1,610 um wide and
-2 x 443 + 20 = 906 um high. The channels of a row line up, so each row has
-one east-west channel across the whole block that opens onto the west strip.
-Metal1 to Metal4 are blocked over the macros, so signals cross a macro only
-east-west on Metal5, and no signal crosses a macro north-south.
+The four slices form a 2 x 2 block at the east edge. Ways 0 and 2 form the
+lower row and ways 1 and 3 the upper row, and the two columns are 40 um
+apart. The outer banks stand on the core's south and north edges, and the
+inner banks lie back to back about the middle with a gap of 20 um. The block
+is therefore 2 x 784.48 + 40 = 1,609 um wide and as high as the core, and
+each channel takes half of what the four banks and the gap leave, about
+(1,523 - 4 x 191.34 - 20) / 2 = 372 um. The channels of a row line up, so
+each row has one east-west channel across the whole block that opens onto
+the west strip. Metal1 to Metal4 are blocked over the macros, so signals
+cross a macro only east-west on Metal5, and no signal crosses a macro
+north-south.
+
+The channel height is set by the nets that enter a row's channel from the
+west. About 900 nets cross each mouth, which at 0.42 um per track needs
+about 190 um of one horizontal layer. Metal3 and Metal5 together give about
+1,770 tracks across a 372 um mouth, which leaves room for the wiring inside
+the channel.
 
 11.3 West Strip
 ---------------
@@ -706,12 +714,12 @@ instance table lie in the south-west. The ring node, the mailboxes, the event
 FIFO and the configuration registers lie in the north-west under the ring
 pins.
 
-Because no signal can cross a macro north-south, the cells of each way are
-fenced into the channel of its row during global placement, and every other
-cell is kept in the west strip. East of the strip, rows exist only inside
-the channels. A net with loads in both channels gets one buffer at each
-channel's mouth, so that each row is reached east-west from the strip. Tie
-cells are shared by up to 8 nearby flip-flops of one region.
+East of the strip, rows exist only inside the channels. The placer is free
+to put any cell in a channel, and cells never lie on a bank, so the cells of
+a way lie in the channel of their row or in the west strip. A net with loads
+in both channels gets one buffer at each channel's mouth, so that each row
+is reached east-west from the strip. Tie cells are shared by up to 8 nearby
+flip-flops.
 
 11.4 Pins
 ---------
@@ -749,8 +757,8 @@ Clock insertion delay is at most 3.0 ns at the slow corner to every flop,
 clock gate and macro, so that the block balances with its neighbours on the
 chip. ``clk`` enters at the middle of the west edge. A buffered trunk with a
 non-default rule runs to a short north-south spine at the west edge of the
-macro block and then east along both channels, with taps into the west strip
-on the way. Macro clock pins hang on early taps that are never gated, and the
+macro block and then east along two ribs in each channel, with taps into the
+west strip on the way. Macro clock pins hang on early taps that are never gated, and the
 capture registers on taps beside their macro. A leaf cluster has at most 8
 sinks, the fanout limit of the Liberty. The insertion delay is estimated at
 1.7 to 2.0 ns at the slow corner.
@@ -810,7 +818,7 @@ the setup of a scan flop (about 0.31 ns) leave about 1.1 ns for skew and for
 the wire from pin to flop, so capture flops stand within about 20 um of their
 macro pins. A macro clock that arrives before its capture registers' clock
 adds to this margin and also covers the macros' input hold, which reaches
-1.05 ns at the slow corner. The hit select crosses up to 1.6 mm from the far
+1.05 ns at the slow corner. The hit select crosses up to 2.2 mm from the far
 channel in one cycle.
 
 ========

@@ -125,8 +125,8 @@ puts "capture registers: $captured placed at their macro pins"
 # ----------------------------------------------------------------------------
 # The root at the pin drives one buffer at the spine, and both the west strip
 # and the macro block are fed from there. The west strip is reached through an
-# H-tree of four levels, and the east through the spine ends, a rib buffer in
-# the column gap for each channel and each band, and taps along them. The east
+# H-tree of four levels, and the east through the spine ends, two rib buffers in
+# the column gap for each channel, and taps along them. The east
 # has one level fewer than the west to make up for its longer wires.
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set tap_master   [[ord::get_db] findMaster sg13g2_buf_8]
@@ -138,7 +138,7 @@ proc trunk_buffer {name master input_net x y} {
     set y0 [expr {round($y * $::dbu - [$master getHeight] / 2)}]
     $inst setLocation $x0 $y0
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_trunk_$name]
+    set net [odb::dbNet_create $block clock_trunk_${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm X] connect $net
@@ -194,23 +194,22 @@ foreach half {south north} row {1 3} {
 }
 
 # Spine ends and ribs
-set south_band_y [expr {($core_y0 + $block_y0) / 2}]
-set north_band_y [expr {($block_y1 + $core_y1) / 2}]
+# Each channel is fed by two ribs, at a quarter and three quarters of its
+# height, so that no leaf tree has to span the whole channel.
 set block_width [expr {$block_x1 - $block_x0}]
-
+set channel_height [expr {$upper_channel_y - $lower_channel_y}]
 set channel_ribs {}
-foreach end {south north} channel_y [list $lower_channel_y $upper_channel_y] band_y [list $south_band_y $north_band_y] {
+foreach end {south north} channel_y [list $lower_channel_y $upper_channel_y] {
     set end_net [trunk_buffer spine_$end $trunk_master $spine $spine_x $channel_y]
-    foreach rib [list channel_$end band_$end] rib_y [list $channel_y $band_y] {
+    foreach rib [list channel_${end}_low channel_${end}_high] offset {-0.25 0.25} {
+        set rib_y [expr {$channel_y + $offset * $channel_height / 2}]
         set rib_net [trunk_buffer $rib $trunk_master $end_net $column_gap_x $rib_y]
         foreach part {0 1 2 3} {
             set tap_x [expr {$block_x0 + ($part + 0.5) * $block_width / 4}]
             set tap_net [trunk_buffer ${rib}_$part $tap_master $rib_net $tap_x $rib_y]
             lappend logic_taps [list [$tap_net getName] $tap_x $rib_y]
         }
-        if {[string match channel* $rib]} {
-            lappend channel_ribs [list $rib_net $column_gap_x $channel_y]
-        }
+        lappend channel_ribs [list $rib_net $column_gap_x $rib_y]
     }
 }
 
@@ -219,7 +218,9 @@ foreach end {south north} channel_y [list $lower_channel_y $upper_channel_y] ban
 # ----------------------------------------------------------------------------
 # A gate whose registers spread over more than one tap area is cloned, one
 # copy for each area that holds at least 16 of them, because one tree under a
-# gate across the sweep's 488 write-back registers took 1.8 ns. Every gate is
+# gate across the sweep's 488 write-back registers took 1.8 ns. Within an
+# area, each copy takes at most 64 registers, because the tree builder's
+# binary tree under 400 registers took six levels and 0.9 ns. Every gate is
 # then moved onto the register nearest the middle of its group, so that it
 # joins the tap of the area that it clocks. Synthesis had left some gates up
 # to 450 um away from their registers.
@@ -240,26 +241,51 @@ proc gate_loads {gate} {
     return $loads
 }
 
+# Side of the banks that a tap serves: a channel or the west strip
+proc tap_side {tap} {
+    regexp {clock_trunk_(channel_south|channel_north|west)} $tap -> side
+    return $side
+}
+
 set clones 0
 foreach gate $clock_gates {
     set groups {}
     foreach iterm [gate_loads $gate] {
         lassign [centre [[$iterm getInst] getBBox]] x y
-        dict lappend groups [nearest $logic_taps $x $y] $iterm
+        dict lappend groups [nearest $logic_taps $x $y] [list $iterm $x]
     }
     set largest ""
-    dict for {tap iterms} $groups {
-        if {$largest eq "" || [llength $iterms] > [llength [dict get $groups $largest]]} {
+    dict for {tap loads} $groups {
+        if {$largest eq "" || [llength $loads] > [llength [dict get $groups $largest]]} {
             set largest $tap
         }
     }
-    set copy 0
-    dict for {tap iterms} $groups {
-        if {$tap eq $largest || [llength $iterms] < 16} {
+
+    # Groups of at most 64 registers, from west to east within a tap area.
+    # A small group stays with the gate only if it lies on the same side of
+    # the banks, since no tree can cross a bank north-south.
+    set chunks {}
+    dict for {tap loads} $groups {
+        if {$tap ne $largest && [llength $loads] < 16 && [tap_side $tap] eq [tap_side $largest]} {
             continue
         }
+        set loads [lsort -real -index 1 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first 64} {
+            set chunk [lmap load [lrange $loads $first [expr {$first + 63}]] {lindex $load 0}]
+            if {$tap eq $largest && $first == 0} {
+                continue
+            }
+            lappend chunks $chunk
+        }
+    }
+
+    set copy 0
+    foreach iterms $chunks {
         incr copy
-        set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$copy]
+        # Plain names, because the tree builder cannot find a net whose name
+        # holds the escaped brackets of a way instance (CTS-0056)
+        set base [regsub -all {[][\\.]+} [$gate getName] _]
+        set clone [odb::dbInst_create $block [$gate getMaster] ${base}_$copy]
         $clone setLocation {*}[$gate getLocation]
         $clone setPlacementStatus PLACED
         foreach iterm [$gate getITerms] {
@@ -268,7 +294,7 @@ foreach gate $clock_gates {
                 [$clone findITerm [[$iterm getMTerm] getName]] connect $net
             }
         }
-        set gated [odb::dbNet_create $block [$gate getName]_${copy}_gclk]
+        set gated [odb::dbNet_create $block ${base}_${copy}_gclk]
         $gated setSigType CLOCK
         [$clone findITerm GCLK] connect $gated
         foreach iterm $iterms {
@@ -308,40 +334,26 @@ detailed_placement
 # Sinks onto taps
 # ----------------------------------------------------------------------------
 # Macro clock pins take their own tap buffer with no tree below it, so that
-# they are clocked ahead of the capture registers. The two banks of a way
-# share one, fed from their channel rib, and the macros of the west strip
-# hang on the nearest quarter buffer.
-set macro_groups {}
-foreach iterm $clock_sinks {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-        dict lappend macro_groups [regsub {u_bank[0-9]+} [$inst getName] u_bank] $iterm
-    }
-}
-
+# they are clocked ahead of the capture registers. A bank hangs on the
+# nearest rib of its channel, and the macros of the west strip on the
+# nearest quarter buffer.
 set macro_tap_nets {}
 set tap_index 0
-dict for {group pins} $macro_groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $pins {
-        lassign [centre [$iterm getBBox]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+foreach iterm $clock_sinks {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
-    set tap_x [expr {$sum_x / [llength $pins]}]
-    set tap_y [expr {$sum_y / [llength $pins]}]
-    if {[string match {u_way*} $group]} {
+    lassign [centre [$iterm getBBox]] tap_x tap_y
+    if {[string match {u_way*} [$inst getName]]} {
         set parent [nearest $channel_ribs $column_gap_x $tap_y]
     } else {
         set parent [nearest $west_branches $tap_x $tap_y]
-        # A single pin lies on the macro edge, so its buffer goes just outside
-        set tap_y [expr {$tap_y + ([[[lindex $pins 0] getInst] getOrient] eq "MX" ? 6 : -6)}]
     }
+    # The pin lies on the macro edge, so its buffer goes just outside
+    set tap_y [expr {$tap_y + ([$inst getOrient] eq "MX" ? 6 : -6)}]
     set net [trunk_buffer macro_$tap_index $tap_master $parent $tap_x $tap_y]
-    foreach iterm $pins {
-        $iterm connect $net
-    }
+    $iterm connect $net
     lappend macro_tap_nets [$net getName]
     incr tap_index
 }
@@ -449,7 +461,7 @@ foreach net [$block getNets] {
         }
         incr split
         insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
-            -buffer_name clock_split_$split -net_name clock_split_$split
+            -buffer_name clock_split_$split -net_name clock_split_net_$split
     }
 }
 puts "clock buffers added for fanout: $split"

@@ -96,20 +96,27 @@ proc snap {value pitch} {
 }
 
 # Way slices, 2 x 2 at the east edge
+# The outer banks stand on the core's south and north edges, and the inner
+# banks back to back about the middle. The rest of the height goes to the two
+# channels. Each channel is the only way into the cells of its two ways, since
+# only Metal5 crosses a bank and only east-west, so its mouth must carry every
+# net of both ways on its horizontal tracks. That takes about 900 nets, and
+# at 0.42 um a layer a mouth needs well over 300 um on Metal3 and Metal5.
 set bank [[find_macro {u_way\[0\]\..*u_bank0\y}] getMaster]
 set bank_width  [expr {[$bank getWidth] / double($dbu)}]
 set bank_height [expr {[$bank getHeight] / double($dbu)}]
-set channel 60.0
 set back_gap 20.0
 set column_gap 40.0
-set block_height [expr {4 * $bank_height + 2 * $channel + $back_gap}]
 
 set east_column [expr {floor(($core_x1 - $bank_width) / $site_width) * $site_width}]
 set west_column [expr {floor(($east_column - $column_gap - $bank_width) / $site_width) * $site_width}]
-set lower_bank0 [snap [expr {$core_y0 + ($core_height - $block_height) / 2}] $row_height]
-set lower_bank1 [snap [expr {$lower_bank0 + $bank_height + $channel}] $row_height]
+set lower_bank0 $core_y0
+set upper_bank1 [expr {$core_y0 + floor(($core_height - $bank_height) / $row_height) * $row_height}]
+set lower_bank1 [snap [expr {$core_y0 + ($core_height - $back_gap) / 2 - $bank_height}] $row_height]
 set upper_bank0 [snap [expr {$lower_bank1 + $bank_height + $back_gap}] $row_height]
-set upper_bank1 [snap [expr {$upper_bank0 + $bank_height + $channel}] $row_height]
+set channel [expr {$lower_bank1 - $lower_bank0 - $bank_height}]
+puts [format "channels %.2f um, block %.2f x %.2f um" $channel \
+    [expr {$core_x1 - $west_column}] [expr {$upper_bank1 + $bank_height - $lower_bank0}]]
 
 foreach {way column bank0_y bank1_y} [list \
         0 $west_column $lower_bank0 $lower_bank1 \
@@ -152,11 +159,11 @@ foreach inst [$block getInsts] {
 }
 
 # Rows east of the west strip are kept only in the channels, which stay open
-# across the whole block. Beside the banks between the columns, behind the
-# backs of the slices and north and south of the block, a cell could reach
-# its channel only across a bank, where no layer runs north-south. Rows are
-# cut back rather than blocked, because the placer charges every placement
-# blockage against the area of each fence.
+# across the whole block. Beside the banks between the columns and behind the
+# backs of the slices, a cell could reach its channel only across a bank,
+# where no layer runs north-south. Rows are cut back rather than blocked,
+# because the placer charges every placement blockage against the area of
+# each fence.
 set block_x0 [expr {round($west_column * $dbu)}]
 set channel_rows [list \
     [expr {round(($lower_bank0 + $bank_height + $halo) * $dbu)}] [expr {round(($lower_bank1 - $halo) * $dbu)}] \
@@ -190,7 +197,6 @@ foreach row [$block getRows] {
 # Pins
 # ----------------------------------------------------------------------------
 set middle [expr {$die_height / 2}]
-set third  [expr {$die_width / 3}]
 
 set_io_pin_constraint -region left:[expr {$middle - 20}]-[expr {$middle + 20}] \
     -pin_names {clk rst_n}
@@ -198,9 +204,9 @@ set_io_pin_constraint -region left:[expr {$middle + 30}]-[expr {$die_height - 20
     -pin_names [get_ports req_*]
 set_io_pin_constraint -region left:20-[expr {$middle - 30}] \
     -pin_names [get_ports res_*]
-set_io_pin_constraint -region top:20-$third \
+set_io_pin_constraint -region top:20-[expr {$west_column - 20}] \
     -pin_names [get_ports ring_*]
-set_io_pin_constraint -region bottom:20-$third \
+set_io_pin_constraint -region bottom:20-[expr {$west_column - 20}] \
     -pin_names [get_ports {scan_* test_mode}]
 
 # A quick initial placement gives the pin placer its targets

@@ -3,6 +3,45 @@
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
 
+# Channels, between bank 0 and bank 1 of the ways of each row, as boxes in
+# database units from the west banks to the east edge of the core
+proc find_channels {} {
+    set block [ord::get_db_block]
+    set channels {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[[$inst getMaster] isBlock] && [regexp {^u_way\[(\d)\]\..*u_bank0\y} $name -> way]} {
+            set bank1 [$block findInst [string map {u_bank0 u_bank1} [$inst getName]]]
+            set row [expr {$way % 2 ? "upper" : "lower"}]
+            if {![dict exists $channels $row]} {
+                dict set channels $row [list [[$inst getBBox] xMin] [[$inst getBBox] yMax] \
+                    [[$block getCoreArea] xMax] [[$bank1 getBBox] yMin]]
+            }
+        }
+    }
+    return $channels
+}
+
+# Channel of a cell, or for a bank the channel that its pins face
+proc channel_of {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    dict for {row area} $::channels {
+        lassign $area x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return $row
+        }
+        set distance [expr {abs($y - ($y0 + $y1) / 2)}]
+        if {[[$inst getMaster] isBlock] && $x > $x0 && ($nearest eq "" || $distance < $closest)} {
+            set nearest $row
+            set closest $distance
+        }
+    }
+    return $nearest
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -16,38 +55,52 @@ if {$::env(PLACE_STEP) eq "global"} {
     # Clock gates come from synthesis only, and the bus holder is never used
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
-    # Fences
-    # No signal crosses a bank north-south, so the cells of a way must lie in
-    # the channel of their own row and every other cell in the west strip.
-    # The channel of a row spans both columns, from the west banks to the
-    # east edge of the core, between the banks' keep-outs. A fence that
-    # touches a bank counts the whole bank against its area in the placer.
+    # First pass, without fences
+    # The placer decides which cells besides the ways' belong in a channel.
+    # It does not know that no signal crosses a bank north-south, and in a
+    # trial it put about 200 cells of each upper way in the lower channel,
+    # where a shared input net made both places equal in wire length.
+    global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+    # Second pass, fenced
+    # Each channel becomes an exclusive region with the cells of its two ways
+    # and every other cell that the first pass put there. The fences are then
+    # dropped, so that cells added later by repair and the clock tree can
+    # still be legalised in the channels.
     set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        set name [string map {\\ ""} [$inst getName]]
-        if {[[$inst getMaster] isBlock] && [regexp {^u_way\[(\d)\]\..*(u_bank[01])\y} $name -> way bank]} {
-            set bank_box($way,$bank) [$inst getBBox]
-            set halo [[$inst getHalo] yMin]
-        }
-    }
-    set core [$block getCoreArea]
-    foreach {row west_way east_way} {lower 0 2 upper 1 3} {
+    set channels [find_channels]
+    dict for {row area} $channels {
         set region [odb::dbRegion_create $block ${row}_channel]
         $region setRegionType EXCLUSIVE
-        odb::dbBox_create $region [$bank_box($west_way,u_bank0) xMin] \
-            [expr {[$bank_box($west_way,u_bank0) yMax] + $halo}] \
-            [$core xMax] [expr {[$bank_box($west_way,u_bank1) yMin] - $halo}]
-        set group [odb::dbGroup_create $region ${row}_channel]
-        foreach inst [$block getInsts] {
-            set name [string map {\\ ""} [$inst getName]]
-            if {![[$inst getMaster] isBlock] && [regexp "^u_way\\\[($west_way|$east_way)\\\]\\." $name]} {
-                $group addInst $inst
-            }
+        odb::dbBox_create $region {*}$area
+        dict set groups $row [odb::dbGroup_create $region ${row}_channel]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
         }
-        puts "fence $row channel: [llength [$group getInsts]] cells of ways $west_way and $east_way"
+        set name [string map {\\ ""} [$inst getName]]
+        if {[regexp {^u_way\[(\d)\]\.} $name -> way]} {
+            set row [expr {$way % 2 ? "upper" : "lower"}]
+        } else {
+            set row [channel_of $inst]
+        }
+        if {$row ne ""} {
+            [dict get $groups $row] addInst $inst
+        }
+    }
+    dict for {row group} $groups {
+        puts "fence $row channel: [llength [$group getInsts]] cells"
     }
 
-    global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+    global_placement -skip_initial_place -routability_driven -density $::env(PLACE_DENSITY)
+
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
     global_connect
 
     write_db $build_dir/3_1_global.odb
@@ -62,9 +115,9 @@ if {$::env(PLACE_STEP) eq "detail"} {
     # Shared tie cells
     # The floorplan gave the RESET_B pin of every flop without a reset its
     # own tie cell, so that global placement put each beside its flop. The
-    # flops of one fence within a 40 um tile now share a tie cell, up to the
-    # fanout limit of 8. That removes more than half of all tie cells, most
-    # of those beside the capture flops in the channels among them.
+    # flops within a 40 um tile now share a tie cell, up to the fanout limit
+    # of 8. That removes more than half of all tie cells, most of those
+    # beside the capture flops in the channels among them.
     set block [ord::get_db_block]
     set tile [expr {40 * [$block getDbUnitsPerMicron]}]
     set tiles {}
@@ -85,7 +138,7 @@ if {$::env(PLACE_STEP) eq "detail"} {
             continue
         }
         lassign [$inst getLocation] x y
-        dict lappend tiles [list [$inst getGroup] [expr {$x / $tile}] [expr {$y / $tile}]] \
+        dict lappend tiles [list [expr {$x / $tile}] [expr {$y / $tile}]] \
             [list $x $driver $reset]
     }
     set removed 0
@@ -116,30 +169,7 @@ if {$::env(PLACE_STEP) eq "detail"} {
     # buffered and the shift paths are repaired with the functional ones.
     unset_case_analysis [get_ports {scan_en test_mode}]
 
-    # Fence of a cell: its group, the channel that a new cell lies in, or for
-    # a bank the channel that its pins face
-    proc fence_of {inst} {
-        set group [$inst getGroup]
-        if {$group ne "NULL"} {
-            return [$group getName]
-        }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set nearest ""
-        foreach region [[ord::get_db_block] getRegions] {
-            set fence [lindex [$region getBoundaries] 0]
-            if {$x > [$fence xMin] && $x < [$fence xMax] && $y > [$fence yMin] && $y < [$fence yMax]} {
-                return [$region getName]
-            }
-            set distance [expr {abs($y - ([$fence yMin] + [$fence yMax]) / 2)}]
-            if {[[$inst getMaster] isBlock] && $x > [$fence xMin] && ($nearest eq "" || $distance < $closest)} {
-                set nearest [$region getName]
-                set closest $distance
-            }
-        }
-        return $nearest
-    }
+    set channels [find_channels]
 
     # A net with loads in both channels would cross the banks north-south.
     # The loads of each channel are moved behind a buffer of their own at the
@@ -156,30 +186,29 @@ if {$::env(PLACE_STEP) eq "detail"} {
             set loads {}
             set source ""
             foreach iterm [$net getITerms] {
-                set fence [fence_of [$iterm getInst]]
+                set channel [channel_of [$iterm getInst]]
                 if {[$iterm isOutputSignal]} {
-                    set source $fence
-                } elseif {$fence ne ""} {
-                    dict lappend loads $fence $iterm
+                    set source $channel
+                } elseif {$channel ne ""} {
+                    dict lappend loads $channel $iterm
                 }
             }
             if {[dict size $loads] < 2} {
                 continue
             }
             dict unset loads $source
-            dict for {fence iterms} $loads {
-                set name row_split_${pass}_${split}_$fence
+            dict for {channel iterms} $loads {
+                set name row_split_${pass}_${split}_$channel
                 set inst [odb::dbInst_create $block $buffer $name]
-                set output [odb::dbNet_create $block $name]
+                set output [odb::dbNet_create $block ${name}_net]
                 [$inst findITerm A] connect $net
                 [$inst findITerm X] connect $output
                 foreach iterm $iterms {
                     $iterm disconnect
                     $iterm connect $output
                 }
-                set box [lindex [[$block findRegion $fence] getBoundaries] 0]
-                $inst setLocation [expr {[$box xMin] - 15 * [$block getDbUnitsPerMicron]}] \
-                    [expr {([$box yMin] + [$box yMax]) / 2}]
+                lassign [dict get $::channels $channel] x0 y0 x1 y1
+                $inst setLocation [expr {$x0 - 15 * [$block getDbUnitsPerMicron]}] [expr {($y0 + $y1) / 2}]
                 $inst setPlacementStatus PLACED
             }
             incr split
@@ -187,54 +216,11 @@ if {$::env(PLACE_STEP) eq "detail"} {
         puts "split_rows: $split nets split at the channel mouths"
     }
 
-    # Repair buffers east of the west strip join the fence of their channel.
-    # One that lies over the banks joins the channel of its loads, or goes to
-    # the west strip when it has none there. The legaliser would otherwise
-    # carry it out of the block, and further than it may move a cell.
-    proc place_strays {} {
-        set block [ord::get_db_block]
-        set west [lindex [lsort -integer [lmap region [$block getRegions] {
-            [lindex [$region getBoundaries] 0] xMin
-        }]] 0]
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-                continue
-            }
-            set box [$inst getBBox]
-            if {([$box xMin] + [$box xMax]) / 2 <= $west} {
-                continue
-            }
-            set fence [fence_of $inst]
-            if {$fence eq ""} {
-                set fences {}
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
-                        foreach other [[$iterm getNet] getITerms] {
-                            set fence [fence_of [$other getInst]]
-                            if {$fence ne ""} {
-                                dict set fences $fence 1
-                            }
-                        }
-                    }
-                }
-                if {[dict size $fences] == 1} {
-                    set fence [lindex [dict keys $fences] 0]
-                }
-            }
-            if {$fence ne ""} {
-                [$block findGroup $fence] addInst $inst
-            } else {
-                $inst setLocation [expr {$west - 10 * [$block getDbUnitsPerMicron]}] [lindex [$inst getLocation] 1]
-            }
-        }
-    }
-
     # The margins cover the longer wires that legalisation and routing give
     split_rows 0
     estimate_parasitics -placement
     buffer_ports
     repair_design -slew_margin 20 -cap_margin 20
-    place_strays
     detailed_placement
 
     # The compares in the channels gather their bits along a whole macro edge.
@@ -243,19 +229,8 @@ if {$::env(PLACE_STEP) eq "detail"} {
     estimate_parasitics -placement
     repair_timing -setup
     split_rows 1
-    place_strays
     detailed_placement
     check_placement -verbose
-
-    # The fences are dropped once the placement is legal, so that clock tree
-    # and hold buffers can still be legalised in the channels.
-    set block [ord::get_db_block]
-    foreach group [$block getGroups] {
-        odb::dbGroup_destroy $group
-    }
-    foreach region [$block getRegions] {
-        odb::dbRegion_destroy $region
-    }
 
     global_connect
     check_power_grid -net VDD

@@ -284,8 +284,10 @@ module mle_config (
                 end
 
                 STATE_DECREMENT_WAIT: begin
-                    if (cnt_cfg_rsp_valid) begin
-                        state <= new_counted ? STATE_INCREMENT : STATE_COMMIT;
+                    if (cnt_cfg_rsp_valid && new_counted) begin
+                        state <= STATE_INCREMENT;
+                    end else if (cnt_cfg_rsp_valid) begin
+                        state <= STATE_COMMIT;
                     end
                 end
 

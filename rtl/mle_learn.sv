@@ -120,7 +120,10 @@ module mle_learn (
 
     hit = 1'b0;
     for (int way = 0; way < 4; way++) begin
-      if (broadcast_valid & (broadcast_row == index[way][8:0]) & broadcast_mask[2 * way + int'(index[way][9])]) begin
+      logic [9:0] way_index;
+
+      way_index = index[way];
+      if (broadcast_valid & (broadcast_row == way_index[8:0]) & broadcast_mask[2 * way + int'(way_index[9])]) begin
         hit = 1'b1;
       end
     end

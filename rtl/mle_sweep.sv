@@ -183,6 +183,7 @@ module mle_sweep (
       logic        dynamic;
       logic        flushed;
       logic [1:0]  age;
+      logic [1:0]  new_age;
 
       entry   = row_data[p];
       dynamic = entry[55] & ~entry[56];
@@ -196,8 +197,9 @@ module mle_sweep (
 
       action_write[p]        = 1'b0;
       action_clear[p]        = 1'b0;
-      action_age[p]          = age - 2'd1;
-      action_parity[p]       = entry[63] ^ age[1] ^ age[0] ^ action_age[p][1] ^ action_age[p][0];
+      new_age                = age - 2'd1;
+      action_age[p]          = new_age;
+      action_parity[p]       = entry[63] ^ age[1] ^ age[0] ^ new_age[1] ^ new_age[0];
       action_event[p]        = 1'b0;
       action_event_parity[p] = 1'b0;
       action_decrement[p]    = 1'b0;
@@ -230,8 +232,8 @@ module mle_sweep (
       sweep_wb_parity <= action_parity;
       event_parity    <= action_event_parity;
       for (int p = 0; p < 8; p++) begin
-        entry_tag[p] <= row_data[p][45:0];
-        entry_id[p]  <= row_data[p][54:46];
+        entry_tag[p] <= 46'(row_data[p]);
+        entry_id[p]  <= 9'(row_data[p] >> 46);
       end
     end
   end
@@ -299,7 +301,7 @@ module mle_sweep (
   always_ff @(posedge clk) begin
     if (removal_move) begin
       for (int p = 0; p < 8; p++) begin
-        removal_instance[p] <= entry_tag[p][45:38];
+        removal_instance[p] <= 8'(entry_tag[p] >> 38);
       end
     end
   end

@@ -51,6 +51,7 @@ module mle_way_slice (
   logic [1:0]       flush_match;
   logic [1:0]       flush_masked;
   logic [1:0]       tag_equal;
+  logic [63:0]      selected_entry;
   logic [1:0]       bank_hit;
   logic [1:0]       bank_free;
 
@@ -157,21 +158,26 @@ module mle_way_slice (
   // selected, to keep the bank bit off the 64-bit path along the macro edge.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      parity_good[bank] = ~entry_parity_bad(entry[bank]);
-      tag_equal[bank]   = entry[bank][ENTRY_TAG_LSB +: 46] == compare_tag;
+      logic [63:0] bank_entry;
+
+      bank_entry        = entry[bank];
+      parity_good[bank] = ~entry_parity_bad(bank_entry);
+      tag_equal[bank]   = bank_entry[ENTRY_TAG_LSB +: 46] == compare_tag;
 
       flush_match[bank] = 1'b0;
       for (int slot = 0; slot < 4; slot++) begin
-        if (flush_active[slot] && (entry[bank][ENTRY_ID_LSB +: 9] == flush_id[slot])) begin
+        if (flush_active[slot] && (bank_entry[ENTRY_ID_LSB +: 9] == flush_id[slot])) begin
           flush_match[bank] = 1'b1;
         end
       end
 
-      flush_masked[bank] = entry[bank][ENTRY_VALID] & ~entry[bank][ENTRY_STATIC] & parity_good[bank] & flush_match[bank];
-      bank_hit[bank]     = entry[bank][ENTRY_VALID] & parity_good[bank] & ~flush_masked[bank] & tag_equal[bank];
-      bank_free[bank]    = ~entry[bank][ENTRY_VALID] & parity_good[bank];
+      flush_masked[bank] = bank_entry[ENTRY_VALID] & ~bank_entry[ENTRY_STATIC] & parity_good[bank] & flush_match[bank];
+      bank_hit[bank]     = bank_entry[ENTRY_VALID] & parity_good[bank] & ~flush_masked[bank] & tag_equal[bank];
+      bank_free[bank]    = ~bank_entry[ENTRY_VALID] & parity_good[bank];
     end
   end
+
+  assign selected_entry = entry[compare_bank_q];
 
   // ==========================================================================
   // Result registers
@@ -188,9 +194,9 @@ module mle_way_slice (
 
   always_ff @(posedge clk) begin
     if (compare_valid_q) begin
-      way_id     <= entry[compare_bank_q][ENTRY_ID_LSB +: 9];
-      way_static <= entry[compare_bank_q][ENTRY_STATIC];
-      way_age    <= entry[compare_bank_q][ENTRY_AGE_LSB +: 2];
+      way_id     <= selected_entry[ENTRY_ID_LSB +: 9];
+      way_static <= selected_entry[ENTRY_STATIC];
+      way_age    <= selected_entry[ENTRY_AGE_LSB +: 2];
     end
   end
 

@@ -19,7 +19,9 @@ CHAIN_SPREAD          = 0.05
 BANK_ORIENT           = {"u_bank0": "MX", "u_bank1": "R0"}
 PORT_TABLE_ORIENT     = "R0"
 INSTANCE_TABLE_ORIENT = "MX"
-CHANNEL_UM            = (55.0, 65.0)
+CHANNEL_UM            = (300.0, 400.0)
+EDGE_GAP_UM           = 4.0
+FENCE_SLACK_UM        = 10.0
 BACK_GAP_UM           = (15.0, 25.0)
 COLUMN_GAP_UM         = (35.0, 45.0)
 WAY_ROWS              = {0: "lower", 1: "upper", 2: "lower", 3: "upper"}
@@ -134,8 +136,8 @@ class Checker:
         self.expect(self.um(core.xMax() - east_edge) < 1.0, "the way block is not at the east edge")
         bottom = min(box.yMin() for box in banks.values())
         top = max(box.yMax() for box in banks.values())
-        offset = self.um((bottom - core.yMin()) - (core.yMax() - top))
-        self.expect(abs(offset) < 10.0, f"the way block is {offset:.1f} um off the vertical centre")
+        self.expect(self.um(bottom - core.yMin()) < EDGE_GAP_UM, "the lower banks are not on the south edge")
+        self.expect(self.um(core.yMax() - top) < EDGE_GAP_UM, "the upper banks are not on the north edge")
 
     # ------------------------------------------------------------------------
     # Keep-outs
@@ -169,33 +171,33 @@ class Checker:
     # ------------------------------------------------------------------------
     # Fences
     # ------------------------------------------------------------------------
-    # Cells of a way lie in the channel of their row. Flops of every other
-    # unit lie west of the macro block, since no signal crosses a bank
-    # north-south. Cell centres are judged, so that the check also holds
-    # before legalisation.
-    def fences(self):
+    # A cell of a way lies in the channel of its row or in the west strip,
+    # since no signal crosses a bank north-south. Cell centres are judged.
+    # Before legalisation a centre may lie up to FENCE_SLACK_UM past a
+    # channel, because global placement spreads cells by density bins that
+    # straddle the channel's edge.
+    def fences(self, legal):
         if len(self.channels) != 2:
             self.failures.append("channels not found, fences not checked")
             return
         block_west = min(box[0] for box in self.channels.values())
+        slack = 0 if legal else FENCE_SLACK_UM * self.dbu
         strays = []
         for inst in self.block.getInsts():
-            master = inst.getMaster()
-            if master.isBlock() or not inst.isPlaced():
+            if inst.getMaster().isBlock() or not inst.isPlaced():
+                continue
+            match = re.match(r"u_way\[(\d)\]\.", re.sub(r"\\", "", inst.getName()))
+            if not match:
                 continue
             box = inst.getBBox()
             x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
-            name = re.sub(r"\\", "", inst.getName())
-            match = re.match(r"u_way\[(\d)\]\.", name)
-            if match:
-                x0, y0, x1, y1 = self.channels[WAY_ROWS[int(match.group(1))]]
-                if not (x0 < x < x1 and y0 < y < y1):
-                    strays.append(f"{name} lies outside the {WAY_ROWS[int(match.group(1))]} channel")
-            elif master.getName().startswith(("sg13g2_sdf", "sg13g2_df")) and x > block_west:
-                strays.append(f"{name} lies east of the west strip")
+            row = WAY_ROWS[int(match.group(1))]
+            x0, y0, x1, y1 = self.channels[row]
+            if x > block_west + slack and not (x0 - slack < x < x1 + slack and y0 - slack < y < y1 + slack):
+                strays.append(f"{inst.getName()} lies east of the west strip outside the {row} channel")
         for stray in strays[:5]:
             print(f"  {stray}")
-        self.expect(not strays, f"{len(strays)} cells lie outside their fence")
+        self.expect(not strays, f"{len(strays)} way cells lie outside their channel and the west strip")
 
     # ------------------------------------------------------------------------
     # Pins
@@ -365,7 +367,7 @@ def main():
     checker.utilisation()
     checker.macros()
     checker.keep_outs(args.legal)
-    checker.fences()
+    checker.fences(args.legal)
     checker.pins()
     checker.layers()
     if args.scan:

@@ -2,7 +2,7 @@
 # grouse_mle.toml  Sign-off configuration of the grouse_mle level
 # ============================================================================
 
-include = "signoff/grouse_mle.limits.toml"
+include = ["signoff/grouse_mle.limits.toml", "signoff/grouse_mle.crossings.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# bad_floorplan.tcl  Placed database with a turned bank and a stray pin
+# bad_floorplan.tcl  Placed database with a turned bank, a stray cell and pin
 # ============================================================================
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
@@ -14,6 +14,14 @@ foreach inst [$block getInsts] {
         lassign [$inst getLocation] x y
         $inst setLocation [expr {$x + $left - [[$inst getBBox] xMin]}] [expr {$y + $bottom - [[$inst getBBox] yMin]}]
         $inst setPlacementStatus LOCKED
+    }
+}
+
+# One cell of way 0 moved into the west strip
+foreach inst [$block getInsts] {
+    if {[regexp {^u_way\\?\[0\\?\]\.} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        $inst setLocation [expr {100 * [$block getDbUnitsPerMicron]}] [lindex [$inst getLocation] 1]
+        break
     }
 }
 

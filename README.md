@@ -52,8 +52,9 @@ Closed: the specification, the reference model, the full-size RTL, the
 self-checking bench with twelve runs (all pass, and all pass on the
 synthesised netlist from random starts and from all ones in
 `signoff --only gatesim`, whose final-netlist half waits for a routed
-database), coverage and mutants, the scan flush of all 8 chains of the
-placed netlist (`make scan-shift`), the
+database), coverage and mutants, the four-state reset check in Icarus
+(`make xprop`), the scan flush of all 8 chains of the placed netlist
+(`make scan-shift`), the
 constraints of both modes, and the flow through detailed placement on the
 designed floorplan, with `signoff run --early` reaching SIGNOFF PARTIAL.
 
@@ -61,12 +62,8 @@ Open: global routing of the placed design still overflows (38,286 in
 run 3, where the channel mouths and the outer banks run out of vertical
 capacity), so detailed routing, the GDS, power and IR drop, DRC and LVS have
 not been run, and no sign-off verdict exists. The clock tree script with the
-designed trunk has only been tried on run 2's placement (run 4). The
-four-state reset check in Icarus (`make xprop`) fails at elaboration,
-because Icarus 13 does not read some variable-indexed part-selects of the
-RTL; the same bench passes on the Yosys-elaborated RTL
-(`make xprop-elaborated`). The open items are listed in `signoff/pending`,
-and the runs in `runs/index.rst`.
+designed trunk has only been tried on run 2's placement (run 4). The open
+items are listed in `signoff/pending`, and the runs in `runs/index.rst`.
 
 ## Building and testing
 
@@ -78,7 +75,7 @@ are not part of the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model cases, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the checks' bad inputs, and `signoff --early` |
+| `make test` | The CI test: model cases, `signoff --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through global placement with its checks, the checks' bad inputs, and `signoff --early` |
 | `make scan-shift`, `make check-sim-cases` | Scan flush of the placed netlist, and the bad inputs of both simulation checks |
 | `make synth` | Synthesis to `build/grouse_mle/1_synth.v` |
 | `make place reports` | The flow through detailed placement, and timing at both corners in both modes |
