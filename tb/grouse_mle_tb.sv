@@ -1040,14 +1040,396 @@ module grouse_mle_tb;
 
   task automatic test_forward();
     run_script("forward");
+    port_table_march();
+    single_bit_forwarding();
   endtask
 
   task automatic test_learn();
     run_script("learn");
+    learn_hazard_setup();
+    clean_moves();
+    stale_sweep_marks();
+    shared_position_race();
+    raw_write_resurrect();
   endtask
 
   task automatic test_counts_parity();
     run_script("counts_parity");
+    sweep_count_parity();
+  endtask
+
+  // ==========================================================================
+  // Count parity behind sweep events
+  // ==========================================================================
+
+  localparam logic [7:0] PARITY_FIRST_INSTANCE = 8'hD0;
+
+  // Eight aged entries of one row, each of an instance with bad count parity.
+  // The row's age events hold the arbiter, so the count parity events of the
+  // merged decrements queue up behind them.
+  task automatic sweep_count_parity();
+    localparam logic [8:0] ROW = 9'h0B7;
+    logic [55:0] key;
+    logic [63:0] data;
+    longint      low_sent;
+    longint      high_seen;
+
+    reg_write(REG_AGE_INTERVAL, 32'h0);
+    wait_sweep_idle(400);
+    for (int position = 0; position < 8; position++) begin
+      place_entry(position / 2, {1'(position % 2), ROW}, new_tag(PARITY_FIRST_INSTANCE + 8'(position)), 9'h150,
+                  1'b1, 1'b0, 2'd0, 0, key);
+      expect_ok({OP_COUNT_WRITE, 4'd5}, {PARITY_FIRST_INSTANCE + 8'(position), 3'b100, 13'd1, 56'h0}, data);
+    end
+    reg_write(REG_EVENT_ENABLE, 32'h40);
+    events.delete();
+
+    reg_write(REG_AGE_INTERVAL, 32'd1);
+    wait_aging_start(low_sent, high_seen);
+    reg_write(REG_AGE_INTERVAL, 32'h0);
+    wait_sweep_idle(400);
+    for (int position = 0; position < 8; position++)
+      expect_event(make_event(EVENT_COUNT_PARITY, PARITY_FIRST_INSTANCE + 8'(position), 48'h0, 9'h0), 20_000);
+    repeat (2000) @(posedge clk);
+    foreach (events[number])
+      if (events[number].value[67:65] == EVENT_COUNT_PARITY && events[number].value[64:60] == 5'h1A)
+        fail($sformatf("extra count parity event: %s", event_text(events[number].value)));
+    events.delete();
+    reg_write(REG_EVENT_ENABLE, 32'h7E);
+  endtask
+
+  // ==========================================================================
+  // Port table addressing
+  // ==========================================================================
+
+  localparam logic [7:0] FAMILY_INSTANCE = 8'hC4;
+
+  // Every id holds its own word with bad parity, so that a lookup which
+  // reads a neighbouring address ends in error
+  function automatic logic [15:0] march_word(logic [8:0] id);
+    logic [15:0] word;
+    word = {1'b0, ~id[5:0], id};
+    word[15] = ~^word[14:0];
+    return word;
+  endfunction
+
+  task automatic port_table_march();
+    logic [15:0] word;
+    for (int id = 0; id < 512; id++)
+      port_write(9'(id), march_word(9'(id)));
+    for (int id = 0; id < 512; id++) begin
+      port_read(9'(id), word);
+      if (word != march_word(9'(id)))
+        fail($sformatf("port %0d reads %04h after the march, expected %04h", id, word, march_word(9'(id))));
+    end
+  endtask
+
+  // Ports 0 and 1 << b, each in its own mesh group, forward to each other
+  task automatic single_bit_forwarding();
+    logic [8:0]  ids [0:9];
+    logic [3:0]  groups [0:9];
+    logic [47:0] hosts [0:9];
+    logic [47:0] stranger;
+    int          tag;
+
+    limit_write(FAMILY_INSTANCE, 13'd8191);
+    for (int port = 0; port < 10; port++) begin
+      ids[port] = port == 0 ? 9'd0 : 9'(1 << (port - 1));
+      groups[port] = 4'(port + 1);
+      port_write(ids[port], make_port_word(groups[port], FAMILY_INSTANCE, 1'b1, 1'b1));
+      hosts[port] = random_mac();
+    end
+    stranger = random_mac();
+
+    // each host learned behind its own port
+    tag = 0;
+    for (int port = 0; port < 10; port++) begin
+      push_request(FAMILY_INSTANCE, hosts[port], stranger, ids[port], 8'(tag), CHECK_EXACT,
+                   make_result(8'(tag), ACTION_FLOOD, ids[port], groups[port], 1'b0));
+      tag++;
+      wait_requests_accepted();
+      repeat (40) @(posedge clk);
+    end
+    wait_requests_done();
+    repeat (100) @(posedge clk);
+
+    // every pair of ports at full load
+    for (int ingress = 0; ingress < 10; ingress++)
+      for (int egress = 0; egress < 10; egress++) begin
+        push_request(FAMILY_INSTANCE, hosts[ingress], hosts[egress], ids[ingress], 8'(tag), CHECK_EXACT,
+                     ingress == egress ? make_result(8'(tag), ACTION_DROP, ids[ingress], 4'd0, 1'b1)
+                                       : make_result(8'(tag), ACTION_FORWARD, ids[egress], 4'd0, 1'b1));
+        tag++;
+      end
+    wait_requests_done();
+  endtask
+
+  // ==========================================================================
+  // Learn hazards
+  // ==========================================================================
+
+  localparam logic [7:0] CLEAN_INSTANCE  = 8'hC1;
+  localparam logic [7:0] STALE_INSTANCE  = 8'hC2;
+  localparam logic [7:0] RAW_INSTANCE    = 8'hC3;
+  localparam logic [7:0] BLOCK_INSTANCE  = 8'hEE;
+  localparam logic [8:0] CLEAN_FIRST_ID  = 9'h140;
+  localparam logic [8:0] CLEAN_SECOND_ID = 9'h141;
+  localparam logic [8:0] STALE_FIRST_ID  = 9'h142;
+  localparam logic [8:0] STALE_SECOND_ID = 9'h143;
+  localparam logic [8:0] STALE_FILL_ID   = 9'h144;
+  localparam logic [8:0] RAW_FIRST_ID    = 9'h145;
+  localparam logic [8:0] RAW_SECOND_ID   = 9'h146;
+  localparam logic [7:0] RACE_INSTANCE   = 8'hC5;
+  localparam logic [8:0] RACE_ID         = 9'h147;
+
+  bit claimed [int];
+
+  // Draws a key with the given way and bank whose four positions no other
+  // claimed key uses, and claims them
+  task automatic claim_key(input logic [7:0] inst, input int way, input logic bank, output logic [55:0] key);
+    bit clash;
+    do begin
+      logic [63:0] value;
+      value = random64();
+      key = inverse_key(way, {bank, value[8:0]}, {inst, value[46:9]});
+      clash = 0;
+      for (int other = 0; other < 4; other++)
+        if (claimed.exists(other * 1024 + int'(hash_index(key, other))))
+          clash = 1;
+    end while (clash);
+    for (int other = 0; other < 4; other++)
+      claimed[other * 1024 + int'(hash_index(key, other))] = 1;
+  endtask
+
+  task automatic place_mover(input logic [55:0] key, input int way, input logic [8:0] id);
+    mac_write(way, hash_index(key, way), make_entry(key[55:10], id, 1'b1, 1'b0, 2'd3));
+    track_source(key[55:48], key[47:0]);
+  endtask
+
+  task automatic expect_mover(input logic [55:0] key, input logic [8:0] id, input string what);
+    logic [63:0] word;
+    int          held;
+    held = 0;
+    for (int way = 0; way < 4; way++) begin
+      mac_read(way, hash_index(key, way), word);
+      if (entry_hit_word(word, key)) begin
+        held++;
+        if (word[54:46] != id)
+          fail($sformatf("%s: key %014h on id %0d, expected %0d", what, key, word[54:46], id));
+      end
+    end
+    if (held != 1)
+      fail($sformatf("%s: key %014h held %0d times", what, key, held));
+  endtask
+
+  task automatic learn_hazard_setup();
+    port_write(CLEAN_FIRST_ID, make_port_word(4'd0, CLEAN_INSTANCE, 1'b1, 1'b1));
+    port_write(CLEAN_SECOND_ID, make_port_word(4'd0, CLEAN_INSTANCE, 1'b1, 1'b1));
+    port_write(STALE_FIRST_ID, make_port_word(4'd0, STALE_INSTANCE, 1'b1, 1'b1));
+    port_write(STALE_SECOND_ID, make_port_word(4'd0, STALE_INSTANCE, 1'b1, 1'b1));
+    port_write(STALE_FILL_ID, make_port_word(4'd0, STALE_INSTANCE, 1'b1, 1'b1));
+    port_write(RAW_FIRST_ID, make_port_word(4'd0, RAW_INSTANCE, 1'b1, 1'b1));
+    port_write(RAW_SECOND_ID, make_port_word(4'd0, RAW_INSTANCE, 1'b1, 1'b1));
+    limit_write(CLEAN_INSTANCE, 13'd8191);
+    limit_write(STALE_INSTANCE, 13'd8191);
+    limit_write(RAW_INSTANCE, 13'd8191);
+    port_write(RACE_ID, make_port_word(4'd0, RACE_INSTANCE, 1'b1, 1'b1));
+    limit_write(RACE_INSTANCE, 13'd8191);
+    reg_write(REG_EVENT_ENABLE, 32'h0);
+    reg_write(REG_AGE_INTERVAL, 32'h0);
+    wait_sweep_idle(400);
+  endtask
+
+  // Moves of sixteen hosts with disjoint positions, two in every way and
+  // bank. No hazard rule applies, so no move may be dropped.
+  task automatic clean_moves();
+    localparam int MOVERS = 16;
+    logic [55:0] keys [0:MOVERS-1];
+    logic [8:0]  homes [0:MOVERS-1];
+    logic [31:0] value;
+
+    claimed.delete();
+    for (int host = 0; host < MOVERS; host++) begin
+      claim_key(CLEAN_INSTANCE, host % 4, 1'((host / 4) % 2), keys[host]);
+      place_mover(keys[host], host % 4, CLEAN_FIRST_ID);
+      homes[host] = CLEAN_FIRST_ID;
+    end
+    reg_write(REG_LEARN_DROPPED, 32'h0);
+    reg_write(REG_LEARN_REFUSED, 32'h0);
+
+    for (int frame = 0; frame < 480; frame++) begin
+      int host;
+      host = frame % MOVERS;
+      homes[host] = homes[host] == CLEAN_FIRST_ID ? CLEAN_SECOND_ID : CLEAN_FIRST_ID;
+      push_request(CLEAN_INSTANCE, keys[host][47:0], keys[(host + 7) % MOVERS][47:0], homes[host], 8'(frame),
+                   CHECK_RULES);
+      wait_requests_accepted();
+      repeat (8 + random_below(5)) @(posedge clk);
+    end
+    wait_requests_done();
+    repeat (100) @(posedge clk);
+
+    reg_read(REG_LEARN_DROPPED, value);
+    if (value != 0)
+      fail($sformatf("%0d moves dropped with no hazard", value));
+    reg_read(REG_LEARN_REFUSED, value);
+    if (value != 0)
+      fail($sformatf("%0d moves refused at light load", value));
+    for (int host = 0; host < MOVERS; host++)
+      expect_mover(keys[host], homes[host], "host after moves");
+    inst_read(CLEAN_INSTANCE, value);
+    if (value[25:13] != MOVERS)
+      fail($sformatf("%0d moving hosts counted %0d", MOVERS, value[25:13]));
+  endtask
+
+  // One host moves while aging passes rewrite the rows around it. Age-only
+  // write-backs mark nothing, so none of its moves may be dropped.
+  task automatic stale_sweep_marks();
+    logic [55:0] mover;
+    logic [55:0] filler;
+    logic [8:0]  home;
+    logic [31:0] value;
+    longint      low_sent;
+    longint      high_seen;
+
+    claimed.delete();
+    claim_key(STALE_INSTANCE, 2, 1'b1, mover);
+    place_mover(mover, 2, STALE_FIRST_ID);
+    home = STALE_FIRST_ID;
+
+    // fillers at full load, none on a position of the mover
+    for (int number = 0; number < 320; number++) begin
+      claim_key(STALE_INSTANCE, 0, 1'(number % 2), filler);
+      push_request(STALE_INSTANCE, filler[47:0], 48'h0000_0000_0800, STALE_FILL_ID, 8'(number), CHECK_NONE,
+                   '0, '1, 0);
+      while (pending.size() > 3)
+        @(posedge clk);
+    end
+    wait_requests_done();
+    repeat (300) @(posedge clk);
+    reg_write(REG_LEARN_DROPPED, 32'h0);
+
+    reg_write(REG_AGE_INTERVAL, 32'd1);
+    wait_aging_start(low_sent, high_seen);
+    for (int frame = 0; frame < 240; frame++) begin
+      home = home == STALE_FIRST_ID ? STALE_SECOND_ID : STALE_FIRST_ID;
+      push_request(STALE_INSTANCE, mover[47:0], 48'h0000_0000_0801, home, 8'(frame), CHECK_RULES);
+      wait_requests_accepted();
+      repeat (20 + random_below(9)) @(posedge clk);
+    end
+    wait_requests_done();
+    reg_write(REG_AGE_INTERVAL, 32'h0);
+    wait_sweep_idle(400);
+
+    reg_read(REG_LEARN_DROPPED, value);
+    if (value != 0)
+      fail($sformatf("%0d moves dropped during aging passes", value));
+    expect_mover(mover, home, "host moved during aging passes");
+  endtask
+
+  // Two new keys share their free position in one way, the lower ways being
+  // taken. The second frame follows the first at every gap up to 23 cycles,
+  // so the first write lands before, inside and after the second's check
+  // window. The first key must keep the position every time.
+  task automatic shared_position_race();
+    logic [55:0] first;
+    logic [55:0] second;
+    logic [63:0] word;
+    bit          clash;
+
+    claimed.delete();
+    for (int way = 0; way < 4; way++) begin
+      claim_key(RACE_INSTANCE, way, 1'(way % 2), first);
+      do begin
+        second = inverse_key(way, hash_index(first, way), new_tag(RACE_INSTANCE));
+        clash = 0;
+        for (int other = 0; other < 4; other++)
+          if (other != way && claimed.exists(other * 1024 + int'(hash_index(second, other))))
+            clash = 1;
+      end while (clash);
+      for (int other = 0; other < 4; other++)
+        claimed[other * 1024 + int'(hash_index(second, other))] = 1;
+      for (int lower = 0; lower < way; lower++) begin
+        mac_write(lower, hash_index(first, lower), make_entry(new_tag(BLOCK_INSTANCE), 9'h1F0, 1'b1, 1'b1, 2'd3));
+        mac_write(lower, hash_index(second, lower), make_entry(new_tag(BLOCK_INSTANCE), 9'h1F0, 1'b1, 1'b1, 2'd3));
+      end
+
+      for (int gap = 0; gap < 24; gap++) begin
+        mac_write(way, hash_index(first, way), 64'h0);
+        if (way < 3)
+          mac_write(way + 1, hash_index(second, way + 1), 64'h0);
+        push_request(RACE_INSTANCE, first[47:0], 48'h0000_0000_0803, RACE_ID, 8'(gap), CHECK_NONE);
+        wait_requests_accepted();
+        repeat (gap) @(posedge clk);
+        push_request(RACE_INSTANCE, second[47:0], 48'h0000_0000_0803, RACE_ID, 8'(gap), CHECK_NONE);
+        wait_requests_done();
+        repeat (60) @(posedge clk);
+        mac_read(way, hash_index(first, way), word);
+        if (!entry_hit_word(word, first))
+          fail($sformatf("way %0d gap %0d: the first of two keys lost its position, entry %016h", way, gap, word));
+      end
+    end
+  endtask
+
+  // Frames of one host at random gaps, alternating between two ids
+  bit          mover_running = 0;
+  logic [55:0] mover_key;
+  logic [8:0]  mover_ids [0:1];
+  int          mover_delay = 0;
+  int          mover_frames = 0;
+
+  always @(posedge clk)
+    if (mover_running) begin
+      if (mover_delay > 0)
+        mover_delay--;
+      else if (pending.size() == 0 && !have_current) begin
+        push_request(mover_key[55:48], mover_key[47:0], 48'h0000_0000_0802, mover_ids[mover_frames % 2],
+                     8'(mover_frames), CHECK_RULES, '0, '1, 0);
+        mover_frames++;
+        mover_delay = 12 + random_below(16);
+      end
+    end
+
+  // Raw writes clear a host while its moves wait behind the raw row lock.
+  // A move that outlived the clear would bring back an uncounted entry.
+  task automatic raw_write_resurrect();
+    logic [55:0] keys [0:3];
+    logic [31:0] value;
+
+    // one host per way, the lower ways of its index held by static entries
+    claimed.delete();
+    for (int way = 0; way < 4; way++) begin
+      claim_key(RAW_INSTANCE, way, 1'(way % 2 == 0), keys[way]);
+      for (int lower = 0; lower < way; lower++)
+        mac_write(lower, hash_index(keys[way], lower), make_entry(new_tag(BLOCK_INSTANCE), 9'h1F0, 1'b1, 1'b1,
+                  2'd3));
+      place_mover(keys[way], way, RAW_FIRST_ID);
+    end
+    mover_ids[0] = RAW_FIRST_ID;
+    mover_ids[1] = RAW_SECOND_ID;
+
+    for (int round = 0; round < 160; round++) begin
+      int way;
+      way = round % 4;
+      mover_key = keys[way];
+      mover_running = 1;
+      repeat (150) @(posedge clk);
+      mac_write(way, hash_index(keys[way], way), 64'h0);
+    end
+
+    // every host learned again before the check
+    for (int way = 0; way < 4; way++) begin
+      mover_key = keys[way];
+      repeat (300) @(posedge clk);
+    end
+    mover_running = 0;
+    wait_requests_done();
+    repeat (200) @(posedge clk);
+    for (int way = 0; way < 4; way++)
+      expect_key_count(RAW_INSTANCE, keys[way][47:0], 1, "host after raw clears");
+    inst_read(RAW_INSTANCE, value);
+    if (value[25:13] != 4)
+      fail($sformatf("4 hosts counted %0d after raw clears", value[25:13]));
   endtask
 
   // ==========================================================================

@@ -57,6 +57,7 @@ package mle_tb_pkg;
   localparam logic [2:0]  EVENT_AGE          = 3'd3;
   localparam logic [2:0]  EVENT_FLUSH_DONE   = 3'd4;
   localparam logic [2:0]  EVENT_ENTRY_PARITY = 3'd5;
+  localparam logic [2:0]  EVENT_COUNT_PARITY = 3'd6;
 
   // Scenario file kinds
   localparam logic [7:0]  KIND_END           = 8'h00;
