@@ -131,14 +131,14 @@ puts "capture registers: $captured placed at their macro pins"
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set tap_master   [[ord::get_db] findMaster sg13g2_buf_8]
 
-proc trunk_buffer {name master input_net x y} {
+proc trunk_buffer {name master input_net x y {prefix clock_trunk}} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block $master clock_trunk_$name]
+    set inst [odb::dbInst_create $block $master ${prefix}_$name]
     set x0 [expr {round($x * $::dbu - [$master getWidth] / 2)}]
     set y0 [expr {round($y * $::dbu - [$master getHeight] / 2)}]
     $inst setLocation $x0 $y0
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_trunk_${name}_net]
+    set net [odb::dbNet_create $block ${prefix}_${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm X] connect $net
@@ -270,8 +270,8 @@ foreach gate $clock_gates {
             continue
         }
         set loads [lsort -real -index 1 $loads]
-        for {set first 0} {$first < [llength $loads]} {incr first 64} {
-            set chunk [lmap load [lrange $loads $first [expr {$first + 63}]] {lindex $load 0}]
+        for {set first 0} {$first < [llength $loads]} {incr first 16} {
+            set chunk [lmap load [lrange $loads $first [expr {$first + 15}]] {lindex $load 0}]
             if {$tap eq $largest && $first == 0} {
                 continue
             }
@@ -358,13 +358,47 @@ foreach iterm $clock_sinks {
     incr tap_index
 }
 
+# Registers without a gate hang on a buffer of their own, 16 at most, so
+# that they see one cell and a tree below it as gated registers do. Hung
+# straight on a tap they came 0.6 ns before the mean arrival, which is
+# dominated by the gated registers, and sign-off holds port registers within
+# 500 ps of the mean.
+set rank_nets {}
+set ungated {}
 foreach iterm $clock_sinks {
     if {[$iterm getNet] ne "NULL"} {
         continue
     }
     lassign [centre [[$iterm getInst] getBBox]] x y
-    $iterm connect [$block findNet [nearest $logic_taps $x $y]]
+    set tap [nearest $logic_taps $x $y]
+    if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+        $iterm connect [$block findNet $tap]
+    } else {
+        dict lappend ungated $tap [list $iterm $x $y]
+    }
 }
+set rank_master [[ord::get_db] findMaster sg13g2_buf_2]
+dict for {tap sinks} $ungated {
+    set sinks [lsort -real -index 1 $sinks]
+    for {set first 0} {$first < [llength $sinks]} {incr first 16} {
+        set chunk [lrange $sinks $first [expr {$first + 15}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $chunk {
+            set sum_x [expr {$sum_x + [lindex $sink 1]}]
+            set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        }
+        lassign [lindex [lsort -real -index 0 [lmap sink $chunk {
+            list [expr {abs([lindex $sink 1] - $sum_x / [llength $chunk]) + abs([lindex $sink 2] - $sum_y / [llength $chunk])}] {*}[lrange $sink 1 2]
+        }]] 0] distance x y
+        set net [trunk_buffer [llength $rank_nets] $rank_master [$block findNet $tap] $x $y clock_rank]
+        foreach sink $chunk {
+            [lindex $sink 0] connect $net
+        }
+        lappend rank_nets [$net getName]
+    }
+}
+puts "ungated registers: [llength $rank_nets] rank buffers"
 
 # Taps without sinks, and then branches without taps, are removed
 set removed 1
@@ -431,7 +465,7 @@ foreach inst [$block getInsts] {
 
 # Liberty allows a fanout of 8 on every net, clock nets included. Without a
 # buffer distance the tree builder drove up to 16 sinks from a root buffer.
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets ring_clk] \
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $rank_nets ring_clk] \
     -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 \
