@@ -80,8 +80,10 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-    -output_drc $report_dir/5_route_drc.rpt -verbose 1
+# The detailed router takes its layers from the block, so the top layer is
+# brought down from the global router's TopMetal1 to Metal5 first
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
 
 check_antennas -report_file $report_dir/5_route_antenna.rpt
 write_db $build_dir/5_route.odb
