@@ -85,7 +85,7 @@ signoff:
 # ----------------------------------------------------------------------------
 GRID_CASES := tests/cases/flow/grid_current
 
-check-signoff-cases: $(BUILD)/3_3_place.odb
+check-signoff-cases: $(BUILD)/3_2_scan.odb
 	@mkdir -p $(BUILD)/cases $(LOGS)
 	CASE_OUTPUT=$(BUILD)/cases/grid_current.odb $(OPENROAD) tests/cases/flow/grid_current.tcl \
 	    > $(LOGS)/grid_current_case.log 2>&1
@@ -98,7 +98,7 @@ check-signoff-cases: $(BUILD)/3_3_place.odb
 	    $(GRID_CASES)/garbled/VDD.current.csv > $(BUILD)/cases/grid_garbled.txt 2>&1
 	grep 'line not read' $(BUILD)/cases/grid_garbled.txt
 
-	CASE_INPUT=$(BUILD)/3_3_place.odb CASE_OUTPUT=$(BUILD)/cases/stretched_die.odb \
+	CASE_INPUT=$(BUILD)/3_2_scan.odb CASE_OUTPUT=$(BUILD)/cases/stretched_die.odb \
 	    $(OPENROAD) tests/cases/flow/stretched_die.tcl > $(LOGS)/stretched_die.log 2>&1
 	! $(PYROAD) scripts/check_outline.py $(BUILD)/cases/stretched_die.odb > $(BUILD)/cases/stretched_die.txt 2>&1
 	grep 'FAIL die aspect' $(BUILD)/cases/stretched_die.txt

@@ -17,10 +17,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# One cell of way 0 moved into the west strip
+# One cell of way 0 moved into the upper channel, which only way 1 and
+# way 3 may use
+set upper_bank0 [lindex [lsort -integer -decreasing [lmap inst [$block getInsts] {
+    expr {[regexp {u_way\\?\[1\\?\]\..*u_bank0\y} [$inst getName]] ? [[$inst getBBox] yMax] : 0}
+}]] 0]
 foreach inst [$block getInsts] {
     if {[regexp {^u_way\\?\[0\\?\]\.} [$inst getName]] && ![[$inst getMaster] isBlock]} {
-        $inst setLocation [expr {100 * [$block getDbUnitsPerMicron]}] [lindex [$inst getLocation] 1]
+        $inst setLocation [expr {1000 * [$block getDbUnitsPerMicron]}] \
+            [expr {$upper_bank0 + 100 * [$block getDbUnitsPerMicron]}]
         break
     }
 }
