@@ -3,6 +3,22 @@
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
 
+# ----------------------------------------------------------------------------
+# Detailed route, from the saved global route and its guides
+# ----------------------------------------------------------------------------
+# The router stops after 16 iterations. In run 6 it was down to two Metal2
+# spacing markers after 12 and made no progress in the next four, each of
+# its stubborn-tile passes taking 4 to 5 minutes. Markers that are left are
+# cleared on the routed database by flow/eco.tcl.
+if {$::env(ROUTE_STEP) eq "detail"} {
+    read_db $build_dir/5_1_grt.odb
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 16 -verbose 1
+    check_antennas -report_file $report_dir/5_route_antenna.rpt
+    write_db $build_dir/5_route.odb
+    exit
+}
+
 read_db $build_dir/4_cts.odb
 define_corners slow fast
 read_corner_libraries slow slow
@@ -77,13 +93,6 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
 # The detailed router takes its layers from the block, so the top layer is
-# brought down from the global router's TopMetal1 to Metal5 first
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
-
-check_antennas -report_file $report_dir/5_route_antenna.rpt
-write_db $build_dir/5_route.odb
+# brought down from the global router's TopMetal1 to Metal5 in the next step
+write_db $build_dir/5_1_grt.odb
