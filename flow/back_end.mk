@@ -4,11 +4,10 @@
 # Included from the Makefile, whose variables, stamps and run macro it uses
 KLAYOUT := env PDK_ROOT=$(PDK_ROOT) klayout -zz
 
-.PHONY: cts route eco finish check-clock-cases
+.PHONY: cts route finish check-clock-cases
 
 cts: $(REPORTS)/4_cts_clock_insertion.txt
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_2_eco.odb
 finish: $(BUILD)/6_final.gds $(BUILD)/layout.png $(REPORTS)/6_final_clock_insertion.txt \
         $(REPORTS)/6_final_func_timing.txt $(REPORTS)/6_final_shift_timing.txt
 	@cat $(REPORTS)/6_final_size.txt $(REPORTS)/6_final_func_timing.txt $(REPORTS)/6_final_shift_timing.txt
@@ -42,20 +41,10 @@ $(BUILD)/5_route.odb: $(STAMPS)/detail_route
 	$(call run,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl,5_route)
 
 # ----------------------------------------------------------------------------
-# Timing repair on the routed database
-# ----------------------------------------------------------------------------
-$(STAMPS)/eco: $(BUILD)/5_route.odb flow/eco.tcl $(SDC_FUNC) $(SETUP) FORCE
-	$(stamp)
-
-$(BUILD)/5_2_eco.odb: $(STAMPS)/eco
-	$(call run,ECO_STEP=extract $(OPENROAD) flow/eco.tcl,5_2_eco_extract)
-	$(call run,ECO_STEP=repair $(OPENROAD) flow/eco.tcl,5_2_eco)
-
-# ----------------------------------------------------------------------------
 # Final views, GDS and picture
 # ----------------------------------------------------------------------------
 # 6_final.odb stands for the DEF, netlist and SPEF written with it
-$(STAMPS)/final: $(BUILD)/5_2_eco.odb flow/finish.tcl $(SETUP) FORCE
+$(STAMPS)/final: $(BUILD)/5_route.odb flow/finish.tcl $(SETUP) FORCE
 	$(stamp)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
