@@ -20,10 +20,10 @@ and the GROUSE-MLE Interface Specification.
 The outline is a rectangle with sides in the ratio 3:2, wider than it is
 high, at 53% utilisation. The request and result pins lie on the west edge,
 the ring pins on the north edge and the test pins on the south edge (Block
-Specification, section 11.4). The placed design of run 3 has a core of
-3.48 mm2 with 29,720 standard cells. No routed database exists yet, so the
-final outline, power and timing figures in these notes are not available,
-and each section says which figures are still open.
+Specification, section 11.4). The die of run 6 is 2,306.88 x 1,546.02 um,
+with a core of 2,287.68 x 1,523.34 um and 32,611 standard cells after
+routing. Run 6 is not signed off, and its open items are listed in the
+sign-off configuration's pending list.
 
 =================
 2. Hand-off Views
@@ -31,8 +31,8 @@ and each section says which figures are still open.
 
 ``make views`` writes the views below to ``build/grouse_mle/views/`` from the
 routed database ``build/grouse_mle/6_final.odb``. ``make signoff`` builds the
-block from a clean checkout, writes the views and runs the sign-off. None of
-these views has been written yet.
+block from a clean checkout, writes the views and runs the sign-off. Run 6
+wrote every view, from a database that is not signed off.
 
 ============================================  ==========================================================
 File                                          Content
@@ -93,9 +93,10 @@ request and result ports are clocked together. The mean insertion delay is
 written by ``make signoff`` to ``build/grouse_mle/reports/signoff_clock_insertion.txt``,
 and the timing models include it in their clock-to-output and setup arcs.
 
-The block's own figure is not measured yet. The Block Specification,
-section 13, estimates 1.7 to 2.0 ns. The trial tree of run 4, on an earlier
-placement, gave 0.92 to 2.59 ns to flip-flops, clock gates and macros.
+In run 6 the tree reaches the flip-flops in 1.125 to 2.519 ns, the clock
+gates in 0.760 to 1.882 ns and the macros in 1.167 to 1.446 ns, at the
+slow corner with placement parasitics. The registers of req_* lie 0.098 ns
+and those of res_* 0.297 ns from the mean arrival.
 
 ===============
 4. Port Budgets
@@ -176,8 +177,9 @@ limit less 2.5%. Every strap and via of the block stays within the
 DCCURRENTDENSITY limits of the technology LEF, which
 ``scripts/check_grid_current.py`` checks on the sign-off run's currents.
 
-The block's power and its IR drop are not measured yet, because both need
-the routed layout and its parasitics.
+In run 6 the sign-off command measured 11.2 mW for the sustained workload
+at the typical corner, with a static drop of 0.07% on VDD and 0.03% on VSS
+from the TopMetal1 pins.
 
 =====================
 7. Scan and Test Mode

@@ -858,3 +858,23 @@ placement the synthesised netlist has 23,905 standard cells at a depth of 8,
 against 25,026 at 16. The planned figure is not changed, because the design
 is not short of it. The count at each stage of the flow is kept in the run
 records.
+
+==============
+16. RTL Freeze
+==============
+
+The RTL is frozen from run 6 on, whose placement, routing and sign-off
+figures are kept in the run records. The die outline that the 53%
+utilisation gives is listed below.
+
+=======================  ==================
+Figure                   Value
+=======================  ==================
+Die width                2,306.88 um
+Die height               1,546.02 um
+Die area (die_area_um2)  3,566,483 um2
+Core                     2,287.68 x 1,523.34 um
+=======================  ==================
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and the reason is given in the commit and the run record.

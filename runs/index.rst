@@ -8,10 +8,11 @@ Runs
 
 Each run below is recorded in the file of its number. Timing is at the
 slow corner for setup and at the worse of the slow and fast corners for
-hold, in mode func, and is measured by the flow's own reports (OpenSTA with
-5% derates and the SDC's uncertainty). Before the clock tree the clocks are
-ideal. Overflow is the global router's total. No run has reached detailed
-routing, so no router DRC count exists yet.
+hold, in mode func. For runs 1 to 5 it is measured by the flow's own
+reports (OpenSTA with 5% derates and the SDC's uncertainty), with ideal
+clocks before the clock tree. For run 6 it is the sign-off command's, on
+extracted parasitics. Overflow is the global router's total, and DRC is the
+detailed router's count of markers.
 
 ===  =======================================  ==================  =======  ======  ======  ========  ====  ==========  ======
 Run  Content                                  Stage reached       WNS ns   TNS ns  Hold    Overflow  DRC   Core um2    Cells
@@ -21,6 +22,7 @@ Run  Content                                  Stage reached       WNS ns   TNS n
 3    Fenced placement, EVENT_DEPTH 8          detailed placement  -0.241   -0.70   -0.438  38,286    n/a   3,483,000   29,720
 4    Clock tree trial on run 2                clock tree          +0.040   0       +0.019  7,780     n/a   3,535,000   35,259
 5    Mouth trials on run 3 (best of four)     detailed placement  -0.036   n/a     n/a     37,540    n/a   n/a         n/a
+6    Channels of 372 um, full sign-off run    sign-off            -3.701   -488.3  met     0         2     3,484,914   32,611
 ===  =======================================  ==================  =======  ======  ======  ========  ====  ==========  ======
 
 The overflow of run 2 comes from a 40-iteration trial, that of run 3 from a

@@ -10,60 +10,66 @@ flush commands and learn and age events. The block is one flat level,
 `grouse_mle`, in IHP SG13G2 at 115 MHz, with eight 512x64, one 512x16 and
 one 256x32 single-port SRAMs.
 
-![Placed block](doc/images/grouse_mle_placed.png)
+![Routed block](doc/images/grouse_mle_routed.png)
 
-The picture shows the placed block of run 3 (before the clock tree): the
-2 x 2 way-slice block at the east edge with each way's cells in its channel,
-the port table and instance table in the west strip. No routed layout exists
-yet.
+The picture shows the routed block of run 6: the 2 x 2 way-slice block at
+the east edge, with a channel of 372 um between the banks of each row, and
+the port table and instance table in the west strip.
 
-**The block is not signed off.** It has been placed, and the flow from the
-clock tree to the GDS is in development (see Status).
+**The block is not signed off.** The full sign-off run of run 6
+(`make signoff` from a clean clone) reached the sign-off command with
+commit eacdf37 with the verdict SIGNOFF FAIL: setup, electrical limits,
+clock-pin slew and antennas missed, and the run record was still to be
+written. DRC and LVS are clean. Each miss stands in `signoff/pending` with
+its figure.
+The RTL is frozen from run 6 on (Block Specification, section 16).
 
 ## Targets and measured results
 
-Figures name the run that made them. Bench, coverage and mutant figures
-come from `make test` (`signoff run signoff/grouse_mle.toml --only
-lock,design,bench,coverage,mutants`) on a clean clone of commit 6912354,
-whose RTL and bench equal those of 0431393. Layout figures are from the placed
-database with ideal clocks and no extracted parasitics, so they are
-estimates of what routing will give.
+Figures name the run that made them. Bench, coverage and mutant figures come
+from `make test` (`signoff run signoff/grouse_mle.toml --only
+lock,design,bench,coverage,mutants`) on a clean clone of commit eacdf37.
+Layout figures come from the sign-off command in run 6 (extracted
+parasitics, slow corner with maximum RC and fast corner with minimum RC,
+5% OCV), unless the row says otherwise.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Lookup rate, workload | at least 35.7 Mpps | 42.02 Mpps | bench, workload |
 | Lookup latency | at most 8 cycles | 7 cycles | bench, workload |
 | Sweep pass at full load | at most 100 us | 60.72 us | bench, workload |
-| Core clock, slow corner setup | 8.70 ns, WNS at least 0 | WNS -0.241 ns, TNS -0.70 ns (placed, ideal clocks) | run 3 |
-| Hold, slow and fast corners | WNS at least 0 | -0.438 / -0.191 ns, not yet repaired | run 3 |
-| Shift mode, 40 ns | met | setup +13.675 ns, hold +0.089 ns (placed) | run 3 |
-| Clock insertion delay | at most 3.0 ns | 0.92 to 2.59 ns to flops, gates and macros (trial tree on run 2's placement) | run 4 |
-| Outline and utilisation | 3:2, 53% | 2,304.0 x 1,534.7 um core, 53.2% | run 3 |
-| Standard cells as placed | about 31,000 | 29,720 before the clock tree | run 3 |
-| Static IR drop per rail | at most 2.5% | not measured yet | |
-| Signals on Metal1 to Metal5 | | Metal2 to Metal5 set for signals; no routing yet | run 3 |
-| Withdrawn 1024x64 macro | absent | absent from the netlist; no GDS yet | run 3 |
-| RTL line and branch coverage | at least 90% | 99.3% and 99.4% | make test |
-| Mutants caught | 85% of 30, 70% of 20 | 93% and 85% (28 of 30, 17 of 20; 29 of 30 in the run at 0431393) | make test |
+| Core clock, slow corner setup | 8.70 ns, WNS at least 0 | WNS -3.701 ns, 817 of 11,606 endpoints; recovery -1.253 ns | run 6 |
+| Hold, slow and fast corners | WNS at least 0 | met at both corners | run 6 |
+| Shift mode, 40 ns | met | met (setup +15.0 ns in the flow's report) | run 6 |
+| Clock insertion delay | at most 3.0 ns | 1.125 to 2.519 ns to flops, gates and macros (placement parasitics) | run 6 |
+| Port registers against the mean clock | within 500 ps | 0.098 ns (req_*), 0.297 ns (res_*) | run 6 |
+| Outline and utilisation | 3:2, 53% | die 2,306.88 x 1,546.02 um, 52.9% as placed, 55.2% routed | run 6 |
+| Standard cells as placed | about 31,000 | 29,085 placed, 32,611 routed | run 6 |
+| Static IR drop per rail | at most 2.5% | 0.07% VDD, 0.03% VSS at 11.2 mW | run 6 |
+| Signals on Metal1 to Metal5 | | Metal2 to Metal5, routing check passes | run 6 |
+| DRC, LVS | clean | DRC clean (kit deck, every rule set); LVS clean | run 6 |
+| Withdrawn 1024x64 macro | absent | absent from the final netlist and the GDS (`scripts/check_withdrawn.py`) | run 6 |
+| RTL line and branch coverage | at least 90% | 99.49% and 99.54% | make test |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 85% (30 of 30, 17 of 20) | make test |
 
 ## Status
 
-Closed: the specification, the reference model, the full-size RTL, the
-self-checking bench with twelve runs (all pass, and all pass on the
-synthesised netlist from random starts and from all ones in
-`signoff --only gatesim`, whose final-netlist half waits for a routed
-database), coverage and mutants, the four-state reset check in Icarus
-(`make xprop`), the scan flush of all 8 chains of the placed netlist
-(`make scan-shift`), the
-constraints of both modes, and the flow through detailed placement on the
-designed floorplan, with `signoff run --early` reaching SIGNOFF PARTIAL.
+Closed: the specification, the reference model, the full-size RTL (frozen),
+the self-checking bench with twelve runs (all pass on the RTL and on the
+final netlist), coverage and mutants, the four-state reset check in Icarus
+(`make xprop`), the scan flush of all 8 chains (`make scan-shift`), the
+constraints of both modes, the floorplan with channels of the core's
+height, the clock tree within its insertion limit, global and detailed
+routing, the GDS, LVS, equivalence, crossings, power and IR drop.
 
-Open: global routing of the placed design still overflows (38,286 in
-run 3, where the channel mouths and the outer banks run out of vertical
-capacity), so detailed routing, the GDS, power and IR drop, DRC and LVS have
-not been run, and no sign-off verdict exists. The clock tree script with the
-designed trunk has only been tried on run 2's placement (run 4). The open
-items are listed in `signoff/pending`, and the runs in `runs/index.rst`.
+Open: setup at the slow corner, the electrical limits on long nets, the
+clock-pin slew of 26 registers and 62 antenna nets, all found on the
+extracted layout. Of the project's own checks in `make signoff`, the scan
+flush, the reset check, the withdrawn-macro check and the clock insertion
+pass, while the grid current check could not match two vias and the
+routed utilisation is 55.2%. A repair stage on the routed database is the
+next step. The open items are listed in
+`signoff/pending`, and the runs in `runs/index.rst`.
 
 ## Building and testing
 
@@ -79,6 +85,10 @@ are not part of the repository.
 | `make scan-shift`, `make check-sim-cases` | Scan flush of the placed netlist, and the bad inputs of both simulation checks |
 | `make synth` | Synthesis to `build/grouse_mle/1_synth.v` |
 | `make place reports` | The flow through detailed placement, and timing at both corners in both modes |
+| `make cts`, `make route`, `make finish` | Clock tree with its insertion report, global and detailed routing, and the final database, GDS, picture and timing reports |
+| `make views` | Hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC |
+| `make signoff` | Every result from a clean checkout to GDS, the sign-off command and the project's own checks, with a summary in `build/grouse_mle/reports/signoff_summary.txt` |
+| `make check-signoff-cases` | Bad inputs of the grid current and outline checks |
 | `python3 model/gen_cases.py --check` | Regenerates the bench's cases and compares them with `tests/cases/` |
 
 `build/` holds every result and can be a link to a cache folder. Each flow
@@ -95,7 +105,7 @@ changes.
 | `tests/cases/` | Generated bench cases and the checks' bad inputs |
 | `constraints/` | SDC for modes func and shift |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | Floorplan, scan and withdrawn-macro checks |
+| `scripts/` | Floorplan, scan, withdrawn-macro, clock insertion, grid current and outline checks |
 | `signoff/` | Sign-off configuration, locked limits, open items |
-| `doc/` | Block specification, interface specification, review table |
+| `doc/` | Block specification, interface specification, review table, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
