@@ -857,7 +857,8 @@ end of the accepted range nearest to it. After the timing fixes of the trial
 placement the synthesised netlist has 23,905 standard cells at a depth of 8,
 against 25,026 at 16. The planned figure is not changed, because the design
 is not short of it. The count at each stage of the flow is kept in the run
-records.
+records. Run 6 placed 29,085 cells before the clock tree and has 32,611
+after routing, fill excluded.
 
 ==============
 16. RTL Freeze

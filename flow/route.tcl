@@ -8,8 +8,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # ----------------------------------------------------------------------------
 # The router stops after 16 iterations. In run 6 it was down to two Metal2
 # spacing markers after 12 and made no progress in the next four, each of
-# its stubborn-tile passes taking 4 to 5 minutes. Markers that are left are
-# cleared on the routed database by flow/eco.tcl.
+# its stubborn-tile passes taking 4 to 5 minutes.
 if {$::env(ROUTE_STEP) eq "detail"} {
     read_db $build_dir/5_1_grt.odb
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
