@@ -12,7 +12,9 @@ hold, in mode func. For runs 1 to 5 it is measured by the flow's own
 reports (OpenSTA with 5% derates and the SDC's uncertainty), with ideal
 clocks before the clock tree. For run 6 it is the sign-off command's, on
 extracted parasitics. Overflow is the global router's total, and DRC is the
-detailed router's count of markers.
+detailed router's count of markers. ``runs/signoff.csv`` holds the main
+figures of the last full sign-off run and is written by
+``signoff run --record``.
 
 ===  =======================================  ==================  =======  ======  ======  ========  ====  ==========  ======
 Run  Content                                  Stage reached       WNS ns   TNS ns  Hold    Overflow  DRC   Core um2    Cells

@@ -191,6 +191,25 @@ The grid current check found no segment or via over its limit among
 ``ir/VDD.current.csv`` that it could not match to the database, and the
 outline check failed on a routed utilisation of 55.2% against 53% +- 2.
 
+With the misses listed in ``signoff/pending``, ``make signoff`` ran again
+in the same clone at commit da48506, with ``SIGNOFF_FLAGS=--record``. The
+build was up to date, so only the sign-off command and the project's
+checks ran. It gave SIGNOFF OPEN (25 passed, open: antenna, slack, clocks,
+electrical) and wrote ``runs/signoff.csv``. Its slack per mode and corner
+is given below. DRC ran 862 rules with the macros as black boxes and did
+not check density.
+
+=====  =======================  ==========  =========  ==========
+Mode   Corner                   Setup ns    Hold ns    Recovery ns
+=====  =======================  ==========  =========  ==========
+func   slow (1.08 V, 125 C)     -3.701      +0.102     -1.253
+func   typical (1.20 V, 25 C)   +1.382      +0.053     +2.664
+func   fast (1.32 V, -40 C)     +3.420      +0.015     +4.906
+shift  slow                     +14.777     +0.102     +30.126
+shift  typical                  +17.340     +0.053     +34.125
+shift  fast                     +18.778     +0.015     +36.429
+=====  =======================  ==========  =========  ==========
+
 A repair on the routed database was tried outside the flow. With the
 extracted SPEF, ``repair_design`` and ``repair_timing`` took the slow-corner
 setup from -2.850 to -0.676 ns (estimated on the new nets), but the detailed

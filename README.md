@@ -16,13 +16,12 @@ The picture shows the routed block of run 6: the 2 x 2 way-slice block at
 the east edge, with a channel of 372 um between the banks of each row, and
 the port table and instance table in the west strip.
 
-**The block is not signed off.** The full sign-off run of run 6
-(`make signoff` from a clean clone) reached the sign-off command with
-commit eacdf37 with the verdict SIGNOFF FAIL: setup, electrical limits,
-clock-pin slew and antennas missed, and the run record was still to be
-written. DRC and LVS are clean. Each miss stands in `signoff/pending` with
-its figure.
-The RTL is frozen from run 6 on (Block Specification, section 16).
+**The block is not signed off.** `make signoff` from a clean clone gives
+SIGNOFF OPEN for run 6: every check passes except setup at the slow corner,
+electrical limits, clock-pin slew and antennas, which stand in
+`signoff/pending` with their figures, as do the two own checks that fail.
+DRC (density not checked by the command) and LVS are clean. The RTL is
+frozen from run 6 on (Block Specification, section 16).
 
 ## Targets and measured results
 
@@ -39,13 +38,13 @@ parasitics, slow corner with maximum RC and fast corner with minimum RC,
 | Lookup latency | at most 8 cycles | 7 cycles | bench, workload |
 | Sweep pass at full load | at most 100 us | 60.72 us | bench, workload |
 | Core clock, slow corner setup | 8.70 ns, WNS at least 0 | WNS -3.701 ns, 817 of 11,606 endpoints; recovery -1.253 ns | run 6 |
-| Hold, slow and fast corners | WNS at least 0 | met at both corners | run 6 |
-| Shift mode, 40 ns | met | met (setup +15.0 ns in the flow's report) | run 6 |
+| Hold, slow and fast corners | WNS at least 0 | +0.102 ns slow, +0.015 ns fast (both modes) | run 6 |
+| Shift mode, 40 ns | met | setup +14.78 ns, hold +0.015 ns | run 6 |
 | Clock insertion delay | at most 3.0 ns | 1.125 to 2.519 ns to flops, gates and macros (placement parasitics) | run 6 |
 | Port registers against the mean clock | within 500 ps | 0.098 ns (req_*), 0.297 ns (res_*) | run 6 |
 | Outline and utilisation | 3:2, 53% | die 2,306.88 x 1,546.02 um, 52.9% as placed, 55.2% routed | run 6 |
 | Standard cells as placed | about 31,000 | 29,085 placed, 32,611 routed | run 6 |
-| Static IR drop per rail | at most 2.5% | 0.07% VDD, 0.03% VSS at 11.2 mW | run 6 |
+| Static IR drop per rail | at most 2.5% | 0.065% VDD, 0.034% VSS at 11.2 mW | run 6 |
 | Signals on Metal1 to Metal5 | | Metal2 to Metal5, routing check passes | run 6 |
 | DRC, LVS | clean | DRC clean (kit deck, every rule set); LVS clean | run 6 |
 | Withdrawn 1024x64 macro | absent | absent from the final netlist and the GDS (`scripts/check_withdrawn.py`) | run 6 |
