@@ -86,7 +86,10 @@ ring_out*  1.141   1.148   0.006   0.081
 =========  ======  ======  ======  ===========
 
 After repair on placement parasitics, setup was +0.038 ns and hold +0.070
-(slow) and +0.069 ns (fast).
+(slow) and +0.069 ns (fast). On the final database with its extracted
+parasitics the same report gives 1.119 to 2.593 ns to flip-flops, 0.698
+to 1.723 ns to clock gates and 1.168 to 1.250 ns to macros, with the port
+registers 0.036 ns (req_*) and 0.154 ns (res_*) off the mean.
 
 Global route
 ============

@@ -40,8 +40,8 @@ parasitics, slow corner with maximum RC and fast corner with minimum RC,
 | Core clock, slow corner setup | 8.70 ns, WNS at least 0 | WNS -3.701 ns, 817 of 11,606 endpoints; recovery -1.253 ns | run 6 |
 | Hold, slow and fast corners | WNS at least 0 | +0.102 ns slow, +0.015 ns fast (both modes) | run 6 |
 | Shift mode, 40 ns | met | setup +14.78 ns, hold +0.015 ns | run 6 |
-| Clock insertion delay | at most 3.0 ns | 1.125 to 2.519 ns to flops, gates and macros (placement parasitics) | run 6 |
-| Port registers against the mean clock | within 500 ps | 0.098 ns (req_*), 0.297 ns (res_*) | run 6 |
+| Clock insertion delay | at most 3.0 ns | flops 1.119 to 2.593 ns, gates 0.698 to 1.723 ns, macros 1.168 to 1.250 ns (final database, extracted, `scripts/clock_insertion.tcl`) | run 6 |
+| Port registers against the mean clock | within 500 ps | 0.036 ns (req_*), 0.154 ns (res_*) on the final database | run 6 |
 | Outline and utilisation | 3:2, 53% | die 2,306.88 x 1,546.02 um, 52.9% as placed, 55.2% routed | run 6 |
 | Standard cells as placed | about 31,000 | 29,085 placed, 32,611 routed | run 6 |
 | Static IR drop per rail | at most 2.5% | 0.065% VDD, 0.034% VSS at 11.2 mW | run 6 |
