@@ -28,8 +28,25 @@ repair_tie_fanout -separation 0 sg13g2_tielo/L_LO
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+# The outline was frozen with the RTL, so that a netlist change moves neither
+# the outline nor the macros. Run 6 sized it at 53% utilisation as placed.
+set core_width  2287.68
+set core_height 1523.34
+set margin_x [expr {20 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_width  [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
 # Flops are counted at the area of their scan twin, which replaces them before
-# placement. Placement repair buffers are allowed for with 2% of the cell area.
+# placement
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -44,28 +61,9 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set placement_growth 1.02
-set utilisation 0.53
-set aspect 1.5
-set core_area [expr {($cell_area * $placement_growth + $macro_area) / $utilisation}]
-set core_width  [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-
-set margin_x [expr {20 * $site_width}]
-set margin_y [expr {3 * $row_height}]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-initialize_floorplan -site CoreSite \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-
-puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, utilisation %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0

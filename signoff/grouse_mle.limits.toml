@@ -75,3 +75,9 @@ max = 8
 [[goal]]
 figure = "bench_sweep_pass_us"
 max = 100
+
+# Outline, frozen with the RTL: 2,306.88 x 1,546.02 um at 53% utilisation as placed
+
+[[goal]]
+figure = "die_area_um2"
+max = 3567000
