@@ -29,9 +29,11 @@ if {$::env(FINISH_STEP) eq "views"} {
     }
     write_verilog -remove_cells $fill_masters $build_dir/6_final.v
 
+    reset_cut_resistance
     define_process_corner -ext_model_index 0 extraction
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    extract_parasitics -ext_model_file $extraction_rules
     write_spef $build_dir/6_final.spef
+    write_corner_spefs $build_dir/6_final.spef
 
     # Size of the routed block
     set dbu [$block getDbUnitsPerMicron]
@@ -55,7 +57,9 @@ if {$::env(FINISH_STEP) eq "views"} {
         dict incr counts cells
         set cell_area [expr {$cell_area + $area}]
         switch -glob [$inst getName] {
-            clock_trunk_* - clkbuf_* - clkload* { dict incr counts "clock buffers" }
+            clock_trunk_* - clock_leaf_* - clock_rank_* - clock_split_* - clkbuf_* - clkload* {
+                dict incr counts "clock buffers"
+            }
             hold* - rebuffer* - split* - buffer* { dict incr counts "hold and repair buffers" }
         }
         if {[string match sg13g2_antennanp [$master getName]]} {
@@ -94,12 +98,13 @@ if {$::env(FINISH_STEP) eq "views"} {
 if {$::env(FINISH_STEP) eq "report"} {
     set mode $::env(REPORT_MODE)
     read_db $build_dir/6_final.odb
-    set_wire_models
+    set_wire_models {slow fast}
     read_constraints $::env(SDC_[string toupper $mode]) 1
-    read_spef -corner slow $build_dir/6_final.spef
-    read_spef -corner fast $build_dir/6_final.spef
+    read_spef -corner slow $build_dir/6_final_slow.spef
+    read_spef -corner fast $build_dir/6_final_fast.spef
 
     set prefix $report_dir/6_final_$mode
+    file delete ${prefix}_groups.rpt
     set summary [open ${prefix}_timing.txt w]
     puts $summary [format "%-8s %-6s %10s %10s" corner check "WNS ns" "TNS ns"]
     foreach corner {slow fast} {
@@ -118,6 +123,15 @@ if {$::env(FINISH_STEP) eq "report"} {
         -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > ${prefix}_fast_hold.rpt
     report_checks -scenes slow -path_delay min -group_path_count 10 -digits 3 > ${prefix}_slow_hold.rpt
     report_checks -scenes fast -path_delay max -group_path_count 10 -digits 3 > ${prefix}_fast_setup.rpt
+    # Worst endpoint of each path group, which keeps recovery and removal
+    # (asynchronous) apart. The enable checks of the clock gates are the
+    # Liberty setup and hold arcs of their GATE pins, in the clock's group.
+    foreach corner {slow fast} {
+        foreach side {max min} {
+            report_checks -scenes $corner -path_delay $side -format end -group_path_count 1 \
+                -digits 3 >> ${prefix}_groups.rpt
+        }
+    }
     report_clock_latency -scenes slow -digits 3 > ${prefix}_clock_latency.rpt
     report_clock_latency -scenes fast -digits 3 >> ${prefix}_clock_latency.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt

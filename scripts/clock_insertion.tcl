@@ -11,8 +11,8 @@ read_db $::env(CHECK_DB)
 read_corner_libraries slow
 set_wire_models
 read_constraints $::env(SDC_FUNC) 1
-if {[file exists [file rootname $::env(CHECK_DB)].spef]} {
-    read_spef [file rootname $::env(CHECK_DB)].spef
+if {[file exists [file rootname $::env(CHECK_DB)]_slow.spef]} {
+    read_spef [file rootname $::env(CHECK_DB)]_slow.spef
 } else {
     estimate_parasitics -placement
 }
