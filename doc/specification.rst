@@ -659,8 +659,16 @@ Interface Specification, sections 4.9 and 4.10.
 ------------
 
 The core outline is a rectangle with sides in the ratio 3:2 at 53%
-utilisation as placed, counting cells and macros over the core area. The
-macro area is derived below from the kit's LEF sizes.
+utilisation as placed. Utilisation is the area of the standard cells and
+macros over the core area, measured on the placed database before the clock
+tree is built, with fill and decap cells left out. It must lie within 2
+points of 53%, and the die and core aspects within 2% of 3:2. The die must
+match the outline frozen in section 16. The clock tree, hold buffers and
+antenna diodes add cells after placement, so the utilisation of the routed
+database is reported beside the placed figure and is not held to the limit.
+Run 6 gave 52.9% as placed and 55.2% routed.
+
+The macro area is derived below from the kit's LEF sizes.
 
 ==========================  ================================  ============
 Macros                      Derivation                        Area, mm2
@@ -860,13 +868,20 @@ is not short of it. The count at each stage of the flow is kept in the run
 records. Run 6 placed 29,085 cells before the clock tree and has 32,611
 after routing, fill excluded.
 
+The sign-off command's size check has its own base of 62,000 cells, twice
+the specification's figure, because synthesis settings alone move the count
+by about half. The 31,000 cells as placed is the flow's own count, and the
+README gives it beside the measured figure of each run.
+
 ==============
 16. RTL Freeze
 ==============
 
 The RTL is frozen from run 6 on, whose placement, routing and sign-off
 figures are kept in the run records. The die outline that the 53%
-utilisation gives is listed below.
+utilisation gave in run 6 is listed below. Since then the floorplan takes
+it as fixed figures, and the sign-off limits hold the die area to at most
+3,567,000 um2.
 
 =======================  ==================
 Figure                   Value

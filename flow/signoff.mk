@@ -14,12 +14,21 @@ SUPPLY_NETS  := VDD VSS
 # ----------------------------------------------------------------------------
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_FILES   := $(addprefix $(VIEWS)/$(DESIGN), .gds .lef .v .spef _func.sdc _shift.sdc) \
-                $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+VIEW_MODES   := func shift
+VIEW_FILES   := $(addprefix $(VIEWS)/$(DESIGN), .gds .lef .v _supply.v .spef _pins.txt) \
+                $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+COMMITTED_VIEWS := $(DESIGN).lef $(VIEW_CORNERS:%=$(DESIGN)_%.lib)
 
+.PHONY: update-views
 views: $(VIEW_FILES)
+	python3 scripts/check_withdrawn.py --netlist $(VIEWS)/$(DESIGN).v --gds $(VIEWS)/$(DESIGN).gds
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef &: $(BUILD)/6_final.odb flow/views.tcl $(SETUP)
+# Copies the abstract and the timing models into views/ for a release
+update-views: views
+	cp $(COMMITTED_VIEWS:%=$(VIEWS)/%) views/
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_supply.v $(VIEWS)/$(DESIGN).spef \
+$(VIEWS)/$(DESIGN)_pins.txt &: $(BUILD)/6_final.odb flow/views.tcl $(SETUP)
 	@mkdir -p $(VIEWS) $(LOGS)
 	$(call run,VIEW_STEP=abstract $(OPENROAD) flow/views.tcl,views_abstract)
 
@@ -27,9 +36,9 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef &: $(BUILD)/
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(BUILD)/6_final.odb flow/views.tcl $(SDC_FUNC) $(SETUP)
 	$(call run,VIEW_STEP=timing VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,views_timing_$*)
 
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc \
+        $(VIEWS)/$(DESIGN).spef $(BUILD)/6_final.odb flow/views.tcl $(SETUP)
+	$(call run,VIEW_STEP=constraints VIEW_MODE=$* $(OPENROAD) flow/views.tcl,views_constraints_$*)
 
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
@@ -74,7 +83,8 @@ signoff:
 	    $(OPENROAD) scripts/clock_insertion.tcl,clock_insertion)
 	$(call check,$(PYROAD) scripts/check_grid_current.py --lef $(TECH_LEF) --db $(BUILD)/6_final.odb \
 	    $(SUPPLY_NETS:%=$(SIGNOFF_OUT)/ir/%.current.csv),grid_current)
-	$(call check,$(PYROAD) scripts/check_outline.py $(BUILD)/6_final.odb,outline)
+	$(call check,$(PYROAD) scripts/check_outline.py --placed $(BUILD)/3_3_place.odb \
+	    --final $(BUILD)/6_final.odb,outline)
 
 	@echo
 	@cat $(SUMMARY)
@@ -97,8 +107,20 @@ check-signoff-cases: $(BUILD)/3_2_scan.odb
 	! $(PYROAD) scripts/check_grid_current.py --lef $(TECH_LEF) --db $(BUILD)/cases/grid_current.odb \
 	    $(GRID_CASES)/garbled/VDD.current.csv > $(BUILD)/cases/grid_garbled.txt 2>&1
 	grep 'line not read' $(BUILD)/cases/grid_garbled.txt
+	! $(PYROAD) scripts/check_grid_current.py --lef $(TECH_LEF) --db $(BUILD)/cases/grid_current.odb \
+	    $(GRID_CASES)/unmatched/VDD.current.csv > $(BUILD)/cases/grid_unmatched.txt 2>&1
+	grep 'no Via4 via of VDD' $(BUILD)/cases/grid_unmatched.txt
 
 	CASE_INPUT=$(BUILD)/3_2_scan.odb CASE_OUTPUT=$(BUILD)/cases/stretched_die.odb \
 	    $(OPENROAD) tests/cases/flow/stretched_die.tcl > $(LOGS)/stretched_die.log 2>&1
-	! $(PYROAD) scripts/check_outline.py $(BUILD)/cases/stretched_die.odb > $(BUILD)/cases/stretched_die.txt 2>&1
+	! $(PYROAD) scripts/check_outline.py --placed $(BUILD)/cases/stretched_die.odb --final $(BUILD)/3_2_scan.odb \
+	    > $(BUILD)/cases/stretched_die.txt 2>&1
 	grep 'FAIL die aspect' $(BUILD)/cases/stretched_die.txt
+	grep 'FAIL die width .* as placed' $(BUILD)/cases/stretched_die.txt
+
+	CASE_INPUT=$(BUILD)/3_2_scan.odb CASE_OUTPUT=$(BUILD)/cases/shrunk_core.odb \
+	    $(OPENROAD) tests/cases/flow/shrunk_core.tcl > $(LOGS)/shrunk_core.log 2>&1
+	! $(PYROAD) scripts/check_outline.py --placed $(BUILD)/cases/shrunk_core.odb --final $(BUILD)/3_2_scan.odb \
+	    > $(BUILD)/cases/shrunk_core.txt 2>&1
+	grep 'FAIL utilisation as placed' $(BUILD)/cases/shrunk_core.txt
+	$(PYROAD) scripts/check_outline.py --placed $(BUILD)/3_2_scan.odb --final $(BUILD)/cases/shrunk_core.odb

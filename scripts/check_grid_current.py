@@ -17,6 +17,10 @@ COLUMNS     = ["Node0 Layer", "Node0 X location", "Node0 Y location",
 BUCKET_UM   = 20.0
 TOLERANCE   = 2
 
+# Node merge distance of the solver
+NODE_PITCH_UM    = 10.0
+NODE_PITCH_COUNT = 10
+
 
 class CheckError(Exception):
     pass
@@ -73,6 +77,15 @@ class NetShapes:
         self.vias = defaultdict(lambda: defaultdict(list))
         self.cuts = defaultdict(int)
 
+        # The solver merges the nodes of one shape that lie within half a node
+        # pitch of each other, min(10 um, 10 layer pitches). A via's node can
+        # therefore be moved that far onto a macro pin or a via above or below.
+        self.reach = {}
+        for layer in block.getTech().getLayers():
+            if layer.getRoutingLevel():
+                pitch = min(round(NODE_PITCH_UM * self.dbu), NODE_PITCH_COUNT * max(1, layer.getPitch()))
+                self.reach[layer.getName()] = pitch // 2
+
         for wire in net.getSWires():
             for box in wire.getWires():
                 if box.isVia():
@@ -118,18 +131,30 @@ class NetShapes:
                 if item[0] - TOLERANCE <= x <= item[2] + TOLERANCE
                 and item[1] - TOLERANCE <= y <= item[3] + TOLERANCE]
 
-    # The solver joins a via to nodes that the layers above and below already
-    # have, which can lie off the via's centre. A via is found by its outline
-    # holding either node, the nearest centre winning.
-    def find_via(self, layer, x0, y0, x1, y1):
+    def nearby(self, store, layer, x, y, margin):
+        found = []
+        for column in range((x - margin) // self.bucket, (x + margin) // self.bucket + 1):
+            for row in range((y - margin) // self.bucket, (y + margin) // self.bucket + 1):
+                found.extend(store[layer].get((column, row), []))
+        return found
+
+    # A via row joins the via's node on the layer below to its node on the
+    # layer above. Each node must lie within its layer's merge reach of the
+    # via's outline, and the via nearest to the row's middle wins.
+    def find_via(self, cut, below, above):
+        (layer0, x0, y0), (layer1, x1, y1) = below, above
+        reach0, reach1 = self.reach.get(layer0, 0), self.reach.get(layer1, 0)
         middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
         best = None
-        for x, y in ((x0, y0), (x1, y1)):
-            for item in self.containing(self.vias, layer, x, y):
-                centre = item[4:]
-                distance = abs(centre[0] - middle_x) + abs(centre[1] - middle_y)
-                if best is None or distance < best[0]:
-                    best = (distance, centre)
+        reaches = lambda item, x, y, margin: (item[0] - margin <= x <= item[2] + margin
+                                              and item[1] - margin <= y <= item[3] + margin)
+        for item in self.nearby(self.vias, cut, x0, y0, reach0 + TOLERANCE):
+            if not (reaches(item, x0, y0, reach0 + TOLERANCE) and reaches(item, x1, y1, reach1 + TOLERANCE)):
+                continue
+            centre = item[4:]
+            distance = abs(centre[0] - middle_x) + abs(centre[1] - middle_y)
+            if best is None or distance < best[0]:
+                best = (distance, centre)
         return None if best is None else best[1]
 
     # A straight segment is as wide as the narrowest of its ends and middle,
@@ -230,14 +255,18 @@ def check_file(path, block, limits, cut_between, results, errors):
                 capacity = None if layer["limit"] is None else layer["limit"] * width
                 results.add(layer0, "wire", net_name, milliamps, capacity, (x0 / dbu, y0 / dbu))
             else:
-                cut = cut_between.get((layer0, layer1)) or cut_between.get((layer1, layer0))
+                below, above = (layer0, x0, y0), (layer1, x1, y1)
+                cut = cut_between.get((layer0, layer1))
+                if cut is None:
+                    below, above = above, below
+                    cut = cut_between.get((layer1, layer0))
                 if cut is None:
                     errors.append(f"{path}:{number}: no cut layer joins {layer0} and {layer1}")
                     continue
-                place = shapes.find_via(cut, x0, y0, x1, y1)
+                place = shapes.find_via(cut, below, above)
                 if place is None:
-                    errors.append(f"{path}:{number}: no {cut} via of {net_name} at "
-                                  f"({x0 / dbu}, {y0 / dbu}) or ({x1 / dbu}, {y1 / dbu})")
+                    errors.append(f"{path}:{number}: no {cut} via of {net_name} within reach of "
+                                  f"({x0 / dbu}, {y0 / dbu}) on {layer0} and ({x1 / dbu}, {y1 / dbu}) on {layer1}")
                     continue
                 via_current[(cut, *place)] = via_current.get((cut, *place), 0.0) + milliamps
 

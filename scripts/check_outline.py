@@ -1,7 +1,7 @@
 # ============================================================================
-# check_outline.py  Outline aspect and utilisation of a database
+# check_outline.py  Outline and utilisation as placed and routed
 # ============================================================================
-# Run with openroad -python: check_outline.py DATABASE
+# Run with openroad -python: check_outline.py --placed 3_3_place.odb --final 6_final.odb
 import argparse
 import sys
 from pathlib import Path
@@ -10,6 +10,8 @@ import odb
 
 ASPECT                = 1.5
 ASPECT_TOLERANCE      = 0.02
+DIE_WIDTH_UM          = 2306.88
+DIE_HEIGHT_UM         = 1546.02
 UTILISATION_PCT       = 53.0
 UTILISATION_TOLERANCE = 2.0
 
@@ -20,90 +22,128 @@ UTILISATION_TOLERANCE = 2.0
 LEFT_OUT = ("CORE_SPACER", "CORE_WELLTAP")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("database")
-    args = parser.parse_args()
+class CheckError(Exception):
+    pass
 
-    if not Path(args.database).is_file():
-        print(f"FAIL {args.database}: no such file")
-        sys.exit(1)
+
+# ----------------------------------------------------------------------------
+# Figures of one database
+# ----------------------------------------------------------------------------
+def measure(path):
+    if not Path(path).is_file():
+        raise CheckError(f"{path}: no such file")
     db = odb.dbDatabase.create()
-    odb.read_db(db, args.database)
+    odb.read_db(db, path)
     chip = db.getChip()
     block = chip.getBlock() if chip else None
     if block is None:
-        print(f"FAIL {args.database}: no block")
-        sys.exit(1)
+        raise CheckError(f"{path}: no block")
     dbu = block.getDbUnitsPerMicron()
 
     die = block.getDieArea()
     core = block.getCoreArea()
     if die.dx() <= 0 or die.dy() <= 0 or core.dx() <= 0 or core.dy() <= 0:
-        print(f"FAIL {args.database}: die or core outline is empty")
-        sys.exit(1)
+        raise CheckError(f"{path}: die or core outline is empty")
 
-    # ------------------------------------------------------------------------
-    # Areas
-    # ------------------------------------------------------------------------
-    cell_area = macro_area = 0.0
-    cells = macros = left_out = 0
+    figures = {"cell_area": 0.0, "macro_area": 0.0, "cells": 0, "macros": 0, "left_out": 0}
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight() / dbu / dbu
         if master.isBlock():
-            macros += 1
-            macro_area += area
+            figures["macros"] += 1
+            figures["macro_area"] += area
         elif master.getType() in LEFT_OUT:
-            left_out += 1
+            figures["left_out"] += 1
         else:
-            cells += 1
-            cell_area += area
+            figures["cells"] += 1
+            figures["cell_area"] += area
+    if figures["cells"] == 0 or figures["macros"] == 0:
+        raise CheckError(f"{path}: {figures['cells']} cells and {figures['macros']} macros found")
 
-    die_width, die_height = die.dx() / dbu, die.dy() / dbu
-    core_width, core_height = core.dx() / dbu, core.dy() / dbu
-    core_area = core_width * core_height
-    utilisation = 100.0 * (cell_area + macro_area) / core_area
+    figures.update(die_width=die.dx() / dbu, die_height=die.dy() / dbu,
+                   core_width=core.dx() / dbu, core_height=core.dy() / dbu, dbu=dbu)
+    figures["core_area"] = figures["core_width"] * figures["core_height"]
+    figures["utilisation"] = 100.0 * (figures["cell_area"] + figures["macro_area"]) / figures["core_area"]
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--placed", required=True, help="placed database before the clock tree")
+    parser.add_argument("--final", required=True, help="routed database, reported only")
+    args = parser.parse_args()
+
+    try:
+        placed = measure(args.placed)
+        final = measure(args.final)
+    except CheckError as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
+
+    # ------------------------------------------------------------------------
+    # Judgements
+    # ------------------------------------------------------------------------
+    # The die is held in both databases, utilisation as placed only.
+    failures = []
+
+    def aspect(name, width, height):
+        ratio = width / height
+        if abs(ratio / ASPECT - 1.0) > ASPECT_TOLERANCE:
+            failures.append(f"{name} {ratio:.3f} is off {ASPECT} by more than {100 * ASPECT_TOLERANCE:.0f}%")
+            return "FAIL"
+        return "pass"
+
+    def frozen(name, key, target):
+        result = "pass"
+        for stage, figures in (("as placed", placed), ("routed", final)):
+            if abs(figures[key] - target) > 1.0 / figures["dbu"]:
+                failures.append(f"{name} {figures[key]:.3f} um {stage} differs from the frozen {target:.2f} um")
+                result = "FAIL"
+        return result
+
+    width_result = frozen("die width", "die_width", DIE_WIDTH_UM)
+    height_result = frozen("die height", "die_height", DIE_HEIGHT_UM)
+    die_aspect_result = aspect("die aspect", placed["die_width"], placed["die_height"])
+    core_aspect_result = aspect("core aspect", placed["core_width"], placed["core_height"])
+
+    utilisation_result = "pass"
+    if abs(placed["utilisation"] - UTILISATION_PCT) > UTILISATION_TOLERANCE:
+        failures.append(f"utilisation as placed {placed['utilisation']:.1f}% is off {UTILISATION_PCT:.0f}% "
+                        f"by more than {UTILISATION_TOLERANCE:.0f} points")
+        utilisation_result = "FAIL"
 
     # ------------------------------------------------------------------------
     # Table
     # ------------------------------------------------------------------------
-    failures = []
-
-    def aspect_row(name, width, height):
-        aspect = width / height
-        good = abs(aspect / ASPECT - 1.0) <= ASPECT_TOLERANCE
-        if not good:
-            failures.append(f"{name} {aspect:.3f} is off {ASPECT} by more than {100 * ASPECT_TOLERANCE:.0f}%")
-        return (name, f"{aspect:.3f}", f"{ASPECT} +- {100 * ASPECT_TOLERANCE:.0f}%", "pass" if good else "FAIL")
-
-    utilisation_good = abs(utilisation - UTILISATION_PCT) <= UTILISATION_TOLERANCE
-    if not utilisation_good:
-        failures.append(f"utilisation {utilisation:.1f}% is off {UTILISATION_PCT}% "
-                        f"by more than {UTILISATION_TOLERANCE} points")
+    def both(key, form):
+        return (form.format(placed[key]), form.format(final[key]))
 
     rows = [
-        ("die width um", f"{die_width:.2f}", "", ""),
-        ("die height um", f"{die_height:.2f}", "", ""),
-        ("die_area_um2", f"{die_width * die_height:.0f}", "", ""),
-        ("core width um", f"{core_width:.2f}", "", ""),
-        ("core height um", f"{core_height:.2f}", "", ""),
-        ("core_area_um2", f"{core_area:.0f}", "", ""),
-        aspect_row("die aspect", die_width, die_height),
-        aspect_row("core aspect", core_width, core_height),
-        (f"cell area um2 ({cells} cells)", f"{cell_area:.0f}", "", ""),
-        (f"macro area um2 ({macros} macros)", f"{macro_area:.0f}", "", ""),
-        (f"fill and decap ({left_out} cells)", "left out", "", ""),
-        ("utilisation %", f"{utilisation:.1f}",
-         f"{UTILISATION_PCT:.0f} +- {UTILISATION_TOLERANCE:.0f}", "pass" if utilisation_good else "FAIL"),
+        ("die width um", *both("die_width", "{:.2f}"), f"{DIE_WIDTH_UM:.2f}", width_result),
+        ("die height um", *both("die_height", "{:.2f}"), f"{DIE_HEIGHT_UM:.2f}", height_result),
+        ("die_area_um2", f"{placed['die_width'] * placed['die_height']:.0f}",
+         f"{final['die_width'] * final['die_height']:.0f}", "", ""),
+        ("core width um", *both("core_width", "{:.2f}"), "", ""),
+        ("core height um", *both("core_height", "{:.2f}"), "", ""),
+        ("core_area_um2", *both("core_area", "{:.0f}"), "", ""),
+        ("die aspect", f"{placed['die_width'] / placed['die_height']:.3f}", "",
+         f"{ASPECT} +- {100 * ASPECT_TOLERANCE:.0f}%", die_aspect_result),
+        ("core aspect", f"{placed['core_width'] / placed['core_height']:.3f}", "",
+         f"{ASPECT} +- {100 * ASPECT_TOLERANCE:.0f}%", core_aspect_result),
+        ("cells", *both("cells", "{}"), "", ""),
+        ("cell area um2", *both("cell_area", "{:.0f}"), "", ""),
+        ("macros", *both("macros", "{}"), "", ""),
+        ("macro area um2", *both("macro_area", "{:.0f}"), "", ""),
+        ("fill and decap, left out", *both("left_out", "{}"), "", ""),
+        ("utilisation %", *both("utilisation", "{:.1f}"),
+         f"{UTILISATION_PCT:.0f} +- {UTILISATION_TOLERANCE:.0f}", f"{utilisation_result} as placed"),
     ]
-    print(f"{args.database}")
-    print(f"{'figure':<32} {'measured':>12} {'target':>14}  result")
-    for name, value, target, result in rows:
-        print(f"{name:<32} {value:>12} {target:>14}  {result}")
+    print(f"as placed  {args.placed}")
+    print(f"routed     {args.final}")
+    print(f"{'figure':<26} {'as placed':>12} {'routed':>12} {'target':>14}  result")
+    for name, as_placed, routed, target, result in rows:
+        print(f"{name:<26} {as_placed:>12} {routed:>12} {target:>14}  {result}")
 
-    if cells == 0 or macros == 0:
-        failures.append(f"{cells} cells and {macros} macros found")
     for failure in failures:
         print(f"FAIL {failure}")
     print("PASS" if not failures else f"{len(failures)} failed")

@@ -74,3 +74,15 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/grouse_mle.lef"
+built     = "build/grouse_mle/views/grouse_mle.lef"
+
+[[rebuilt]]
+committed = "views/grouse_mle_*.lib"
+built     = "build/grouse_mle/views/grouse_mle_*.lib"
