@@ -2779,6 +2779,7 @@ module grouse_mle_tb;
       expect_key_count(SWEEP_INSTANCE, zero_keys[number][47:0], 1, "host on id 0 after a later flush");
     check_counts();
     flush_masking();
+    sweep_order();
   endtask
 
   // Four flushes at once, each masking hosts in every way and bank. The
@@ -2828,6 +2829,179 @@ module grouse_mle_tb;
         expect_key_count(SWEEP_INSTANCE, burst_targets[host], 0, "host on a flushed id");
     end
     check_counts();
+  endtask
+
+  // ==========================================================================
+  // Sweep against a learn at the start of a pass
+  // ==========================================================================
+
+  localparam logic [7:0]  ORDER_INSTANCE = 8'd86;
+  localparam logic [8:0]  ORDER_PORT     = 9'h0B2;
+  localparam logic [8:0]  ORDER_MARK_ID  = 9'h0B3;
+  localparam logic [31:0] AGING_HELD     = 32'h00FF_FFFF;
+  localparam int          ORDER_EARLY    = -64;
+  localparam int          ORDER_LATE     = 64;
+
+  longint order_origin = -1;
+
+  always @(posedge clk)
+    if (rst_n && req_ready && order_origin < 0)
+      order_origin = cycle;
+
+  always @(negedge rst_n)
+    order_origin = -1;
+
+  // Aging steps count from the end of initialisation and AGE_INTERVAL never
+  // returns to 0, so every pass starts on a step boundary. Passes are started
+  // only on every fifth step, where the slot wheel (20 cycles) has the same phase.
+  task automatic order_pass(output longint start);
+    longint step;
+    step = (cycle - order_origin) / 1024 + 2;
+    while (step % 5 != 0)
+      step++;
+    start = order_origin + step * 1024;
+    while (cycle < start - 1024 + 64)
+      @(posedge clk);
+    reg_write(REG_AGE_INTERVAL, 32'd4);
+    if (cycle > start - 16)
+      fail($sformatf("AGE_INTERVAL written %0d cycles before the step boundary", start - cycle));
+  endtask
+
+  task automatic order_hold(input longint start);
+    while (cycle < start + 200)
+      @(posedge clk);
+    reg_write(REG_AGE_INTERVAL, AGING_HELD);
+  endtask
+
+  // Returns the way-0 row of the first age event after a pass starts
+  task automatic order_first_age_row(output int row);
+    longint start;
+    events.delete();
+    order_pass(start);
+    order_hold(start);
+    row = -1;
+    for (int waited = 0; waited < 40_000 && events.size() == 0; waited++)
+      @(posedge clk);
+    if (events.size() == 0)
+      fail("no age event from a pass over marked rows");
+    else if (events[0].value[67:65] != EVENT_AGE || events[0].value[64:57] != ORDER_INSTANCE)
+      fail($sformatf("unexpected first event of a marker pass: %s", event_text(events[0].value)));
+    else
+      row = int'(hash_index(events[0].value[64:9], 0) & 10'h1FF);
+    wait_sweep_idle(400);
+    events.delete();
+  endtask
+
+  // One aged-out marker in way 0, bank 0 of each listed row
+  task automatic order_markers(input int first, input int spacing, input int count);
+    logic [55:0] key;
+    for (int number = 0; number < count; number++)
+      place_entry(0, {1'b0, 9'((first + spacing * number) % 512)}, new_tag(ORDER_INSTANCE), ORDER_MARK_ID, 1'b1,
+                  1'b0, 2'd0, 0, key);
+  endtask
+
+  // A new source inserted in the pass's first row at an offset from the pass
+  // start. Returns the age the pass leaves on it: 2 if it was written before
+  // the row was read, 3 if it waited for the write-back.
+  task automatic order_trial(input int first_row, input int offset, input bit after_config, output int age);
+    logic [63:0] word;
+    logic [31:0] value;
+    logic [55:0] key;
+    logic [9:0]  index;
+    request_t    frame;
+    longint      start;
+
+    index = {1'b1, 9'(first_row)};
+    wait_sweep_idle(400);
+    if (after_config)
+      mac_read(3, 10'h3FF, word);
+    order_pass(start);
+    while (cycle < start - 160)
+      @(posedge clk);
+    burst_kind = 2;
+    while (cycle < start + offset)
+      @(posedge clk);
+    key = {ORDER_INSTANCE, mac_at_way0(ORDER_INSTANCE, index)};
+    frame.inst = ORDER_INSTANCE;
+    frame.src = key[47:0];
+    frame.dst = 48'h0000_0000_0B20;
+    frame.ingress = ORDER_PORT;
+    frame.tag = 8'hB2;
+    frame.mode = CHECK_NONE;
+    frame.expected = '0;
+    frame.mask = '1;
+    frame.accept_cycle = 0;
+    pending.push_front(frame);
+    while (cycle < start + 320)
+      @(posedge clk);
+    burst_kind = 0;
+    order_hold(start);
+    wait_requests_done();
+
+    mac_read(0, index, word);
+    age = int'(word[58:57]);
+    if (!entry_hit_word(word, key) || word[54:46] != ORDER_PORT || word[56])
+      fail($sformatf("source learned at offset %0d: entry %016h", offset, word));
+    mac_write(0, index, 64'h0);
+    reg_read(REG_STATUS, value);
+    if (!value[2])
+      fail("pass ended before the learned entry was cleared");
+    $display("sweep order: offset %0d after %s, age %0d", offset, string'(after_config ? "a MAC read" : "the sweep"),
+             age);
+  endtask
+
+  task automatic sweep_order();
+    logic [31:0] value;
+    int          row;
+    int          first_row;
+    int          early;
+    int          late;
+    int          age;
+
+    core_reset_pulse(6);
+    reg_write(REG_AGE_INTERVAL, AGING_HELD);
+    if (order_origin >= 0)
+      fail("AGE_INTERVAL written after initialisation");
+    wait_initialised();
+    port_write(SWEEP_PORT, make_port_word(4'd0, SWEEP_INSTANCE, 1'b0, 1'b1));
+    port_write(ORDER_PORT, make_port_word(4'd0, ORDER_INSTANCE, 1'b1, 1'b1));
+    limit_write(ORDER_INSTANCE, 13'd8191);
+    reg_write(REG_EVENT_ENABLE, 32'h08);
+
+    // first row of a pass, found from the age events of markers
+    order_markers(15, 16, 32);
+    order_first_age_row(row);
+    order_markers(row + 497, 1, 16);
+    order_first_age_row(first_row);
+    $display("sweep order: passes start at row %0d", first_row);
+    if (first_row < 0)
+      return;
+
+    // A learn that meets the read after the sweep's own write-back goes
+    // first, so the last such offset lies just before the first late one.
+    order_trial(first_row, ORDER_EARLY, 0, age);
+    if (age != 2)
+      fail($sformatf("source learned %0d cycles before the pass start aged %0d", -ORDER_EARLY, age));
+    order_trial(first_row, ORDER_LATE, 0, age);
+    if (age != 3)
+      fail($sformatf("source learned %0d cycles after the pass start aged %0d", ORDER_LATE, age));
+    early = ORDER_EARLY;
+    late = ORDER_LATE;
+    while (late - early > 2) begin
+      int middle;
+      middle = early + ((late - early) / 4) * 2;
+      order_trial(first_row, middle, 0, age);
+      if (age == 3)
+        late = middle;
+      else
+        early = middle;
+    end
+
+    // after a configuration access the sweep goes first at the same offset
+    order_trial(first_row, early, 1, age);
+    if (age != 3)
+      fail($sformatf("learn at offset %0d written ahead of the sweep's first read after a MAC read", early));
+    reg_write(REG_EVENT_ENABLE, 32'h7E);
   endtask
 
   // ==========================================================================
