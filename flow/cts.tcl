@@ -7,7 +7,7 @@ read_db $build_dir/3_3_place.odb
 define_corners slow fast
 read_corner_libraries slow slow
 read_corner_libraries fast fast
-set_wire_models
+set_wire_models {slow fast}
 read_constraints $::env(SDC_FUNC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
@@ -214,16 +214,75 @@ foreach end {south north} channel_y [list $lower_channel_y $upper_channel_y] {
 }
 
 # ----------------------------------------------------------------------------
+# Clusters
+# ----------------------------------------------------------------------------
+# Items are {object x y}. A group is halved across its longer side until it
+# holds at most size items and its half perimeter is at most span um. The cut
+# falls on a multiple of size, so that every group but the last is full.
+proc bisect {items size span} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [llength $items]
+    if {$count == 1 || ($count <= $size && $width + $height <= $span)} {
+        return [list $items]
+    }
+    set items [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    if {$count <= $size} {
+        set cut [expr {$count / 2}]
+    } else {
+        set groups [expr {($count + $size - 1) / $size}]
+        set cut [expr {$size * (($groups + 1) / 2)}]
+    }
+    return [concat [bisect [lrange $items 0 [expr {$cut - 1}]] $size $span] \
+                   [bisect [lrange $items $cut end] $size $span]]
+}
+
+proc middle {items} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $items {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# One leaf buffer for each cluster of at most 8 sinks, 150 um across
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_count 0
+proc hang_leaves {input_net items} {
+    set buffers {}
+    foreach cluster [bisect $items 8 150] {
+        lassign [middle $cluster] x y
+        set net [trunk_buffer $::leaf_count $::leaf_master $input_net $x $y clock_leaf]
+        set buffer [[ord::get_db_block] findInst clock_leaf_$::leaf_count]
+        incr ::leaf_count
+        foreach item $cluster {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend buffers [list $buffer $x $y]
+    }
+    return $buffers
+}
+
+proc sink_item {iterm} {
+    return [list $iterm {*}[centre [[$iterm getInst] getBBox]]]
+}
+
+# ----------------------------------------------------------------------------
 # Clock gates beside their registers
 # ----------------------------------------------------------------------------
-# A gate whose registers spread over more than one tap area is cloned, one
-# copy for each area that holds at least 16 of them, because one tree under a
-# gate across the sweep's 488 write-back registers took 1.8 ns. Within an
-# area, each copy takes at most 64 registers, because the tree builder's
-# binary tree under 400 registers took six levels and 0.9 ns. Every gate is
-# then moved onto the register nearest the middle of its group, so that it
-# joins the tap of the area that it clocks. Synthesis had left some gates up
-# to 450 um away from their registers.
+# A gate gets one copy for each leaf cluster of its registers within a tap
+# area, and each copy drives one leaf buffer beside it. The gate cell
+# (sg13g2_slgcp_1) reaches 167 ps of output slew at 39 fF at the typical
+# corner, so it must never drive the registers or a long net itself. Run 6
+# kept up to 16 registers of a tap area under one copy and let the tree
+# builder buffer them, which left leaf nets of up to 740 um and 326 ps of
+# clock-pin slew once extracted.
 set clock_gates {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
@@ -241,46 +300,22 @@ proc gate_loads {gate} {
     return $loads
 }
 
-# Side of the banks that a tap serves: a channel or the west strip
-proc tap_side {tap} {
-    regexp {clock_trunk_(channel_south|channel_north|west)} $tap -> side
-    return $side
-}
-
 set clones 0
 foreach gate $clock_gates {
     set groups {}
     foreach iterm [gate_loads $gate] {
-        lassign [centre [[$iterm getInst] getBBox]] x y
-        dict lappend groups [nearest $logic_taps $x $y] [list $iterm $x]
+        set item [sink_item $iterm]
+        dict lappend groups [nearest $logic_taps {*}[lrange $item 1 2]] $item
     }
-    set largest ""
-    dict for {tap loads} $groups {
-        if {$largest eq "" || [llength $loads] > [llength [dict get $groups $largest]]} {
-            set largest $tap
-        }
-    }
-
-    # Groups of at most 64 registers, from west to east within a tap area.
-    # A small group stays with the gate only if it lies on the same side of
-    # the banks, since no tree can cross a bank north-south.
     set chunks {}
-    dict for {tap loads} $groups {
-        if {$tap ne $largest && [llength $loads] < 16 && [tap_side $tap] eq [tap_side $largest]} {
-            continue
-        }
-        set loads [lsort -real -index 1 $loads]
-        for {set first 0} {$first < [llength $loads]} {incr first 16} {
-            set chunk [lmap load [lrange $loads $first [expr {$first + 15}]] {lindex $load 0}]
-            if {$tap eq $largest && $first == 0} {
-                continue
-            }
-            lappend chunks $chunk
-        }
+    dict for {tap items} $groups {
+        lappend chunks {*}[bisect $items 8 150]
     }
 
+    # The largest group stays on the gate itself
+    set chunks [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $chunks]
     set copy 0
-    foreach iterms $chunks {
+    foreach chunk [lrange $chunks 1 end] {
         incr copy
         # Plain names, because the tree builder cannot find a net whose name
         # holds the escaped brackets of a way instance (CTS-0056)
@@ -297,9 +332,9 @@ foreach gate $clock_gates {
         set gated [odb::dbNet_create $block ${base}_${copy}_gclk]
         $gated setSigType CLOCK
         [$clone findITerm GCLK] connect $gated
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $gated
+        foreach item $chunk {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect $gated
         }
         lappend clock_gates $clone
         incr clones
@@ -307,36 +342,28 @@ foreach gate $clock_gates {
 }
 puts "clock gates: $clones clones"
 
+# Leaf buffers, and each gate onto its own
 foreach gate $clock_gates {
-    set loads [gate_loads $gate]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set mean_x [expr {$sum_x / [llength $loads]}]
-    set mean_y [expr {$sum_y / [llength $loads]}]
-    set candidates {}
-    foreach iterm $loads {
-        set inst [$iterm getInst]
-        lappend candidates [list $inst {*}[$inst getLocation]]
-    }
-    $gate setLocation {*}[[nearest $candidates $mean_x $mean_y] getLocation]
+    set gated [[$gate findITerm GCLK] getNet]
+    set leaves [hang_leaves $gated [lmap iterm [gate_loads $gate] {sink_item $iterm}]]
+    $gate setLocation {*}[[nearest $leaves {*}[middle $leaves]] getLocation]
     if {[lsearch -exact $clock_sinks [$gate findITerm CLK]] < 0} {
         lappend clock_sinks [$gate findITerm CLK]
     }
 }
+puts "gated registers: $leaf_count leaf buffers"
 detailed_placement
 
 # ----------------------------------------------------------------------------
 # Sinks onto taps
 # ----------------------------------------------------------------------------
-# Macro clock pins take their own tap buffer with no tree below it, so that
-# they are clocked ahead of the capture registers. A bank hangs on the
-# nearest rib of its channel, and the macros of the west strip on the
-# nearest quarter buffer.
+# Macro clock pins take their own tap buffer with no tree below it. A bank
+# hangs on the nearest rib of its channel, and the macros of the west strip
+# on the nearest quarter buffer. A delay cell ahead of each tap buffer puts
+# the macros level with their registers. In run 6 they led by 0.6 to 1.0 ns,
+# which every path into a macro lost, while the reads into the capture
+# registers kept about 1.7 ns at sign-off.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set macro_tap_nets {}
 set tap_index 0
 foreach iterm $clock_sinks {
@@ -350,55 +377,62 @@ foreach iterm $clock_sinks {
     } else {
         set parent [nearest $west_branches $tap_x $tap_y]
     }
-    # The pin lies on the macro edge, so its buffer goes just outside
+    # The pin lies on the macro edge, so its buffers go just outside
     set tap_y [expr {$tap_y + ([$inst getOrient] eq "MX" ? 6 : -6)}]
-    set net [trunk_buffer macro_$tap_index $tap_master $parent $tap_x $tap_y]
+    set delayed [trunk_buffer macro_delay_$tap_index $delay_master $parent $tap_x $tap_y]
+    set net [trunk_buffer macro_$tap_index $tap_master $delayed $tap_x $tap_y]
     $iterm connect $net
     lappend macro_tap_nets [$net getName]
     incr tap_index
 }
 
-# Registers without a gate hang on a buffer of their own, 16 at most, so
-# that they see one cell and a tree below it as gated registers do. Hung
+# Registers without a gate see a rank buffer and a leaf buffer, so that
+# they match the gate and leaf buffer of a gated register. Hung
 # straight on a tap they came 0.6 ns before the mean arrival, which is
 # dominated by the gated registers, and sign-off holds port registers within
 # 500 ps of the mean.
+set rank_master [[ord::get_db] findMaster sg13g2_buf_4]
 set rank_nets {}
+proc hang_ranks {input_net items} {
+    foreach group [bisect $items 4 240] {
+        lassign [middle $group] x y
+        set net [trunk_buffer [llength $::rank_nets] $::rank_master $input_net $x $y clock_rank]
+        foreach item $group {
+            [[lindex $item 0] findITerm A] disconnect
+            [[lindex $item 0] findITerm A] connect $net
+        }
+        lappend ::rank_nets [$net getName]
+    }
+}
+
 set ungated {}
 foreach iterm $clock_sinks {
     if {[$iterm getNet] ne "NULL"} {
         continue
     }
-    lassign [centre [[$iterm getInst] getBBox]] x y
-    set tap [nearest $logic_taps $x $y]
+    set item [sink_item $iterm]
+    set tap [nearest $logic_taps {*}[lrange $item 1 2]]
     if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
         $iterm connect [$block findNet $tap]
     } else {
-        dict lappend ungated $tap [list $iterm $x $y]
+        dict lappend ungated $tap $item
     }
 }
-set rank_master [[ord::get_db] findMaster sg13g2_buf_2]
-dict for {tap sinks} $ungated {
-    set sinks [lsort -real -index 1 $sinks]
-    for {set first 0} {$first < [llength $sinks]} {incr first 16} {
-        set chunk [lrange $sinks $first [expr {$first + 15}]]
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach sink $chunk {
-            set sum_x [expr {$sum_x + [lindex $sink 1]}]
-            set sum_y [expr {$sum_y + [lindex $sink 2]}]
-        }
-        lassign [lindex [lsort -real -index 0 [lmap sink $chunk {
-            list [expr {abs([lindex $sink 1] - $sum_x / [llength $chunk]) + abs([lindex $sink 2] - $sum_y / [llength $chunk])}] {*}[lrange $sink 1 2]
-        }]] 0] distance x y
-        set net [trunk_buffer [llength $rank_nets] $rank_master [$block findNet $tap] $x $y clock_rank]
-        foreach sink $chunk {
-            [lindex $sink 0] connect $net
-        }
-        lappend rank_nets [$net getName]
+dict for {tap items} $ungated {
+    set net [$block findNet $tap]
+    hang_ranks $net [hang_leaves $net $items]
+}
+
+# Ungated ring_clk registers alike
+set ring_net [$block findNet ring_clk]
+set ring_items {}
+foreach iterm [$ring_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ring_items [sink_item $iterm]
     }
 }
-puts "ungated registers: [llength $rank_nets] rank buffers"
+hang_ranks $ring_net [hang_leaves $ring_net $ring_items]
+puts "ungated registers: [llength $rank_nets] rank buffers, $leaf_count leaf buffers in all"
 
 # Taps without sinks, and then branches without taps, are removed
 set removed 1
@@ -452,26 +486,20 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
-# Leaf trees
+# Trees below the taps
 # ----------------------------------------------------------------------------
-# Each tap net, each gated net and ring_clk gets a tree of its own. Gated nets
-# must be listed, or they would be left without one.
-set gated_nets {}
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
-
+# Only the tap nets and ring_clk get a tree from the tree builder. Their
+# sinks are gates, rank buffers and the ring's leaf buffers, and every net
+# below those was built above.
 # Liberty allows a fanout of 8 on every net, clock nets included. Without a
 # buffer distance the tree builder drove up to 16 sinks from a root buffer.
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $rank_nets ring_clk] \
+clock_tree_synthesis -clk_nets [concat $tap_nets ring_clk] \
     -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
     -distance_between_buffers 100 \
     -dont_use_dummy_load -apply_ndr none
 
-# A few small gated nets still came out with 16 sinks on one buffer. The
+# The tree builder has left small nets with 16 sinks on one buffer. The
 # sinks of any clock net over the limit move, 8 at a time from west to east,
 # behind buffers of their own.
 set split 0
@@ -508,6 +536,7 @@ puts "clock buffers added for fanout: $split"
 # left free, so that shift paths get their hold repair with the functional
 # ones.
 read_constraints $::env(SDC_FUNC) 1
+set_repair_limits
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
@@ -527,6 +556,8 @@ set report [open $report_dir/4_cts_clock.txt w]
 puts $report [format "%-12s %6d" "logic taps" [llength $tap_nets]]
 puts $report [format "%-12s %6d" "macro taps" [llength $macro_tap_nets]]
 puts $report [format "%-12s %6d" "gate clones" $clones]
+puts $report [format "%-12s %6d" "rank buffers" [llength $rank_nets]]
+puts $report [format "%-12s %6d" "leaf buffers" $leaf_count]
 close $report
 report_clock_latency -scenes slow -digits 3 >> $report_dir/4_cts_clock.txt
 report_clock_latency -scenes fast -digits 3 >> $report_dir/4_cts_clock.txt

@@ -42,6 +42,59 @@ proc channel_of {inst} {
     return $nearest
 }
 
+# Channel of a cell by its way, else by where it lies
+proc row_of {inst} {
+    if {[regexp {^u_way\[(\d)\]\.} [string map {\\ ""} [$inst getName]] -> way]} {
+        return [expr {$way % 2 ? "upper" : "lower"}]
+    }
+    return [channel_of $inst]
+}
+
+# A net with loads in both channels would cross the banks north-south.
+# The loads of each channel are moved behind a buffer of their own at the
+# channel's mouth, so that the net turns north or south in the west strip.
+proc split_rows {pass} {
+    set block [ord::get_db_block]
+    set buffer [[ord::get_db] findMaster sg13g2_buf_4]
+    set clocks [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 3 || $net in $clocks} {
+            continue
+        }
+        set loads {}
+        set source ""
+        foreach iterm [$net getITerms] {
+            set channel [row_of [$iterm getInst]]
+            if {[$iterm isOutputSignal]} {
+                set source $channel
+            } elseif {$channel ne ""} {
+                dict lappend loads $channel $iterm
+            }
+        }
+        if {[dict size $loads] < 2} {
+            continue
+        }
+        dict unset loads $source
+        dict for {channel iterms} $loads {
+            set name row_split_${pass}_${split}_$channel
+            set inst [odb::dbInst_create $block $buffer $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $output
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            lassign [dict get $::channels $channel] x0 y0 x1 y1
+            $inst setLocation [expr {$x0 - 15 * [$block getDbUnitsPerMicron]}] [expr {($y0 + $y1) / 2}]
+            $inst setPlacementStatus PLACED
+        }
+        incr split
+    }
+    puts "split_rows: $split nets split at the channel mouths"
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -49,6 +102,7 @@ if {$::env(PLACE_STEP) eq "global"} {
     read_db $build_dir/2_3_pdn.odb
     read_corner_libraries slow
     read_constraints $::env(SDC_FUNC)
+    set_repair_limits
     set_wire_models
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
@@ -60,7 +114,28 @@ if {$::env(PLACE_STEP) eq "global"} {
     # It does not know that no signal crosses a bank north-south, and in a
     # trial it put about 200 cells of each upper way in the lower channel,
     # where a shared input net made both places equal in wire length.
+    set synthesis_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set synthesis_cells [$inst getName] 1
+    }
     global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+    # Buffers of the first pass
+    # The first pass's timing repair buffered long nets wherever their cells
+    # lay, and its chains of buffers ran from one channel into the other
+    # (429 nets in a trial). They are removed before the fences are drawn,
+    # and repair buffers the nets again after the second pass.
+    set first_pass_buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $synthesis_cells [$inst getName]] && [[$inst getMaster] isCore]
+            && [get_property [get_lib_cells */[[$inst getMaster] getName]] is_buffer]} {
+            lappend first_pass_buffers [$inst getName]
+        }
+    }
+    if {[llength $first_pass_buffers]} {
+        remove_buffers {*}$first_pass_buffers
+    }
+    puts "first pass: [llength $first_pass_buffers] buffers removed"
 
     # Second pass, fenced
     # Each channel becomes an exclusive region with the cells of its two ways
@@ -79,12 +154,7 @@ if {$::env(PLACE_STEP) eq "global"} {
         if {[[$inst getMaster] isBlock]} {
             continue
         }
-        set name [string map {\\ ""} [$inst getName]]
-        if {[regexp {^u_way\[(\d)\]\.} $name -> way]} {
-            set row [expr {$way % 2 ? "upper" : "lower"}]
-        } else {
-            set row [channel_of $inst]
-        }
+        set row [row_of $inst]
         if {$row ne ""} {
             [dict get $groups $row] addInst $inst
         }
@@ -93,6 +163,13 @@ if {$::env(PLACE_STEP) eq "global"} {
         puts "fence $row channel: [llength [$group getInsts]] cells"
     }
 
+    # Nets with loads in both channels are split at the mouths before the
+    # fenced pass, so that it places the mouth buffers with the rest.
+    split_rows global
+
+    # The fenced pass is not timing driven. Its resizer stops on the lookup
+    # slot net, which reaches all four ways from the scheduler (RSZ-2008,
+    # wire step options empty), with or without the split above.
     global_placement -skip_initial_place -routability_driven -density $::env(PLACE_DENSITY)
 
     foreach group [$block getGroups] {
@@ -161,6 +238,7 @@ if {$::env(PLACE_STEP) eq "detail"} {
 
     read_corner_libraries slow
     read_constraints $::env(SDC_FUNC)
+    set_repair_limits
     set_wire_models
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
@@ -171,49 +249,36 @@ if {$::env(PLACE_STEP) eq "detail"} {
 
     set channels [find_channels]
 
-    # A net with loads in both channels would cross the banks north-south.
-    # The loads of each channel are moved behind a buffer of their own at the
-    # channel's mouth, so that the net turns north or south in the west strip.
-    proc split_rows {pass} {
-        set block [ord::get_db_block]
-        set buffer [[ord::get_db] findMaster sg13g2_buf_4]
-        set clocks [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]]
-        set split 0
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 3 || $net in $clocks} {
-                continue
-            }
-            set loads {}
-            set source ""
-            foreach iterm [$net getITerms] {
-                set channel [channel_of [$iterm getInst]]
-                if {[$iterm isOutputSignal]} {
-                    set source $channel
-                } elseif {$channel ne ""} {
-                    dict lappend loads $channel $iterm
-                }
-            }
-            if {[dict size $loads] < 2} {
-                continue
-            }
-            dict unset loads $source
-            dict for {channel iterms} $loads {
-                set name row_split_${pass}_${split}_$channel
-                set inst [odb::dbInst_create $block $buffer $name]
-                set output [odb::dbNet_create $block ${name}_net]
-                [$inst findITerm A] connect $net
-                [$inst findITerm X] connect $output
-                foreach iterm $iterms {
-                    $iterm disconnect
-                    $iterm connect $output
-                }
-                lassign [dict get $::channels $channel] x0 y0 x1 y1
-                $inst setLocation [expr {$x0 - 15 * [$block getDbUnitsPerMicron]}] [expr {($y0 + $y1) / 2}]
-                $inst setPlacementStatus PLACED
-            }
-            incr split
+
+    # Core reset trunk
+    # The core reset reaches 544 flops, a third of them in the channels, from
+    # the synchroniser in the west strip. In run 6 repair left a mux2_1 and
+    # buf_1 cells driving it, and recovery at the way registers failed by
+    # 1.253 ns. A strong buffer now drives the net beside the bypass mux, and
+    # the buffers that split it at the two channel mouths before the fenced
+    # placement are made as strong. Repair builds the rest of the tree below.
+    set reset_net [$block findNet core_rst_n]
+    set trunk_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+    foreach iterm [$reset_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set reset_driver $iterm
         }
-        puts "split_rows: $split nets split at the channel mouths"
+    }
+    set root [odb::dbInst_create $block $trunk_buffer reset_trunk_root]
+    set root_net [odb::dbNet_create $block reset_trunk_root_net]
+    $reset_driver disconnect
+    $reset_driver connect $root_net
+    [$root findITerm A] connect $root_net
+    [$root findITerm X] connect $reset_net
+    $root setLocation {*}[[$reset_driver getInst] getLocation]
+    $root setPlacementStatus PLACED
+    foreach iterm [$reset_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match row_split_* [$inst getName]]} {
+            $inst swapMaster $trunk_buffer
+            set loads [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+            puts "reset trunk: [$inst getName] drives $loads loads"
+        }
     }
 
     # The margins cover the longer wires that legalisation and routing give

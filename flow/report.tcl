@@ -10,7 +10,7 @@ read_db $build_dir/$stage.odb
 define_corners slow fast
 read_corner_libraries slow slow
 read_corner_libraries fast fast
-set_wire_models
+set_wire_models {slow fast}
 
 # The mode's own constraints, derates and uncertainties as written. Stages
 # from the clock tree on (4_*) time propagated clocks.

@@ -13,6 +13,24 @@ if {$::env(ROUTE_STEP) eq "detail"} {
     read_db $build_dir/5_1_grt.odb
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 16 -verbose 1
+
+    # Antennas after the detailed route
+    # The global route's repair left 62 nets over the ratio in run 6, because
+    # the detailed router's layer choice differs from the guides'. Diodes are
+    # added on the routed nets and only those nets are routed again. The fill
+    # is taken out meanwhile to make room for the diodes.
+    for {set round 1} {$round <= 3} {incr round} {
+        set violations [check_antennas]
+        puts "antenna round $round: $violations nets over the ratio"
+        if {$violations == 0} {
+            break
+        }
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 16 -verbose 1
+    }
     check_antennas -report_file $report_dir/5_route_antenna.rpt
     write_db $build_dir/5_route.odb
     exit
@@ -22,8 +40,9 @@ read_db $build_dir/4_cts.odb
 define_corners slow fast
 read_corner_libraries slow slow
 read_corner_libraries fast fast
-set_wire_models
+set_wire_models {slow fast}
 read_constraints $::env(SDC_FUNC) 1
+set_repair_limits
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
 # ----------------------------------------------------------------------------
@@ -64,7 +83,7 @@ global_route -congestion_iterations 100 \
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.08
 detailed_placement
@@ -81,7 +100,10 @@ foreach scene {slow fast} {
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# The guides judge a net before the detailed router chooses its layers. With
+# a margin of 20% run 6 left 62 nets over the ratio after the detailed route,
+# so the margin is 40%, and the detailed route step repairs what is left.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
 check_antennas -report_file $report_dir/5_1_antenna.rpt
 
 # ----------------------------------------------------------------------------
