@@ -25,6 +25,8 @@ Run  Content                                  Stage reached       WNS ns   TNS n
 4    Clock tree trial on run 2                clock tree          +0.040   0       +0.019  7,780     n/a   3,535,000   35,259
 5    Mouth trials on run 3 (best of four)     detailed placement  -0.036   n/a     n/a     37,540    n/a   n/a         n/a
 6    Channels of 372 um, full sign-off run    sign-off            -3.701   -488.3  met     0         2     3,484,914   32,611
+7    Wire models fitted on run 6              analysis            n/a      n/a     n/a     n/a       n/a   n/a         n/a
+8    Clock tree rework on run 6's placement   clock tree          -0.059   -0.36   +0.078  n/a       n/a   3,484,914   n/a
 ===  =======================================  ==================  =======  ======  ======  ========  ====  ==========  ======
 
 The overflow of run 2 comes from a 40-iteration trial, that of run 3 from a
