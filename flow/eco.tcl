@@ -29,6 +29,18 @@ if {$::env(ECO_STEP) eq "route"} {
     read_db $build_dir/5_eco_grt.odb
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+    # The router rewrites every net with a non-default rule when it reads a
+    # routed block, and on run 9 it left the clk port net without a
+    # connection to its pin. Such a net that reaches a block pin is routed
+    # afresh from its guide instead.
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [llength [$net getBTerms]] > 0
+                && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            puts "routed afresh: [$net getName]"
+        }
+    }
+
     # With nothing to route the router is not run, because on any run it
     # rewrites the trunks' double-spaced wires
     set unwired 0
