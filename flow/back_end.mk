@@ -44,7 +44,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/detail_route
 # Final views, GDS and picture
 # ----------------------------------------------------------------------------
 # 6_final.odb stands for the DEF, netlist and SPEF written with it
-$(STAMPS)/final: $(BUILD)/5_eco.odb flow/finish.tcl $(SETUP) FORCE
+$(STAMPS)/final: $(BUILD)/5_route.odb flow/finish.tcl $(SETUP) FORCE
 	$(stamp)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final

@@ -13,7 +13,7 @@ read_corner_libraries fast fast
 # The database and the DEF are written before extraction, which drops the
 # router's patches
 if {$::env(FINISH_STEP) eq "views"} {
-    read_db $build_dir/5_eco.odb
+    read_db $build_dir/5_route.odb
     set block [ord::get_db_block]
 
     write_db  $build_dir/6_final.odb
@@ -69,11 +69,7 @@ if {$::env(FINISH_STEP) eq "views"} {
 
     # Markers that the detailed router left
     set markers 0
-    # The ECO stage's route, where it ran, else the detailed route's
     set drc_report $report_dir/5_route_drc.rpt
-    if {[file exists $report_dir/5_eco_drc.rpt]} {
-        set drc_report $report_dir/5_eco_drc.rpt
-    }
     if {[file exists $drc_report]} {
         set drc [open $drc_report]
         foreach line [split [read $drc] \n] {
