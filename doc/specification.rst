@@ -613,6 +613,13 @@ synchroniser in its own domain. ``rst_n`` passes through
 ``u_core_reset_sync`` in ``clk`` and ``ring_rst_n`` through
 ``u_ring_reset_sync`` in ``ring_clk``.
 
+The released core reset reaches 544 flip-flops, a third of them in the
+channels, and its release is timed as a recovery check in one cycle. A
+``buf_16`` drives it beside the test-mode bypass mux, and one ``buf_16`` at
+each channel's mouth drives that channel's share. The flow's repair builds
+the tree below them. Run 6, without this trunk, missed recovery by
+1.253 ns, and run 9 meets it with 0.548 ns to spare.
+
 A core reset alone empties the pipeline, the learn queue and the event FIFO,
 returns the registers to their reset values and holds ``req_ready`` low
 through the reset and the 512-cycle initialisation of section 2.6. Results
@@ -766,10 +773,22 @@ clock gate and macro, so that the block balances with its neighbours on the
 chip. ``clk`` enters at the middle of the west edge. A buffered trunk with a
 non-default rule runs to a short north-south spine at the west edge of the
 macro block and then east along two ribs in each channel, with taps into the
-west strip on the way. Macro clock pins hang on early taps that are never gated, and the
-capture registers on taps beside their macro. A leaf cluster has at most 8
-sinks, the fanout limit of the Liberty. The insertion delay is estimated at
-1.7 to 2.0 ns at the slow corner.
+west strip on the way. Macro clock pins hang on taps of their own that are
+never gated, and the capture registers on taps beside their macro. A leaf
+net has at most 8 sinks, the fanout limit of the Liberty, within 150 um,
+and every register sees a leaf buffer below its gate or rank buffer. The
+insertion delay is estimated at 1.7 to 2.0 ns at the slow corner.
+
+The macros' clock arrival was first planned early. Run 6 measured, at the
+slow corner with extracted parasitics, 1.69 to 2.05 ns of slack from the
+way banks' outputs to their capture registers, while the paths into the
+banks (A_DIN, A_ADDR and A_MEN from the west strip) missed by 1.37 to
+2.75 ns, with the macros clocked 0.70 to 1.04 ns before their registers.
+A delay cell (sg13g2_dlygate4sd3_1) ahead of each macro's tap therefore
+makes the macro clock level with its registers, which moves about 0.67 ns
+from the read side to the write side and keeps at least 0.9 ns on every
+read. In run 9 the macros are clocked at 1.695 to 1.881 ns and the
+flip-flops at 1.143 to 2.158 ns (final database, slow corner).
 
 ``ring_clk`` enters on the north edge and drives only the ring node and the
 ring side of the mailboxes in the north-west.

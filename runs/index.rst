@@ -11,8 +11,10 @@ slow corner for setup and at the worse of the slow and fast corners for
 hold, in mode func. For runs 1 to 5 it is measured by the flow's own
 reports (OpenSTA with 5% derates and the SDC's uncertainty), with ideal
 clocks before the clock tree. For run 6 it is the sign-off command's, on
-extracted parasitics. Overflow is the global router's total, and DRC is the
-detailed router's count of markers. ``runs/signoff.csv`` holds the main
+extracted parasitics, and so is run 9's, which the flow's own final report
+equals. Run 8's figures are from placement parasitics. Overflow is the
+global router's total, and DRC is the detailed router's count of markers.
+``runs/signoff.csv`` holds the main
 figures of the last full sign-off run and is written by
 ``signoff run --record``.
 
@@ -27,6 +29,7 @@ Run  Content                                  Stage reached       WNS ns   TNS n
 6    Channels of 372 um, full sign-off run    sign-off            -3.701   -488.3  met     0         2     3,484,914   32,611
 7    Wire models fitted on run 6              analysis            n/a      n/a     n/a     n/a       n/a   n/a         n/a
 8    Clock tree rework on run 6's placement   clock tree          -0.059   -0.36   +0.078  n/a       n/a   3,484,914   n/a
+9    Closure run, fitted wire models          sign-off            -1.470   -13.29  met     0         0     3,484,914   32,899
 ===  =======================================  ==================  =======  ======  ======  ========  ====  ==========  ======
 
 The overflow of run 2 comes from a 40-iteration trial, that of run 3 from a
