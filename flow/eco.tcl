@@ -30,12 +30,11 @@ if {$::env(ECO_STEP) eq "route"} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
     # The router rewrites every net with a non-default rule when it reads a
-    # routed block, and on run 9 it left the clk port net without a
-    # connection to its pin. Such a net that reaches a block pin is routed
-    # afresh from its guide instead.
+    # routed block, and on run 9 it left the clk port net and six trunk nets
+    # open. Those nets (59, the clock trunks) are routed afresh from their
+    # guides instead.
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] ne "NULL" && [llength [$net getBTerms]] > 0
-                && [$net getWire] ne "NULL"} {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             puts "routed afresh: [$net getName]"
         }

@@ -141,9 +141,18 @@ their missing wire also made the clock arrive up to 0.3 ns earlier in the
 flow's insertion report (flip-flops 1.143 to 1.852 ns). That run was
 stopped after the parasitics, slack, electrical and clocks checks. The
 ECO stage is therefore out of ``make signoff`` and stays as ``make eco``.
-Its repair and its choice of nets work, and its route needs every net with
-a non-default rule routed afresh, or kept from being rewritten, before it
-can return. The figures below are those of the detailed route.
+The figures below are those of the detailed route.
+
+In a last trial the wires of all 59 nets with a non-default rule were
+destroyed before the same route, so that the router took them from their
+guides as in the first detailed route. It reached 0 markers after five
+iterations (2,657, 243, 206, 7, 0) in 10 minutes on 5 threads, OpenSTA's
+``report_parasitic_annotation`` found no driver without or with partial
+parasitics (against 6 on the database above), and the flow's timing read
+setup -0.777 ns (TNS -8.92 ns) at the slow corner and hold +0.050 ns at
+the fast corner, with 5 nets over the antenna ratio before the stage's
+antenna round. ``flow/eco.tcl`` now does this. ``make signoff`` was not
+run on that result, so the stage is still out of it.
 
 Final database
 ==============
