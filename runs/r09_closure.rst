@@ -190,6 +190,44 @@ extracted, slow corner) is 1.143 to 2.158 ns for flip-flops, 0.845 to
 1.737 ns for clock gates and 1.695 to 1.881 ns for macros, with the port
 registers 0.079 ns (req_*) and 0.108 ns (res_*) off the mean arrival.
 
+Sign-off
+========
+
+``make signoff`` ran in a clean clone of commit 173dfd8, with the build of
+this run copied in. Only synthesis ran again, whose netlist was the same,
+so every later stage was taken from its content stamp, and the sign-off
+command ran with ``--record``. Its results are listed below.
+
+==============  ======  ===================================================
+Check           Result  Figure
+==============  ======  ===================================================
+slack           open    setup -1.470 ns at the slow corner, 99 of 12,110
+                        endpoints (TNS -13.29 ns); hold +0.222 ns (slow)
+                        and +0.055 ns (fast) in both modes
+electrical      open    slew 2.667 ns against 2.507 ns on 2 pins, load
+                        324 fF against 300 fF on 1 pin, slow corner
+clocks          pass    clock-pin slew at most 50.7 ps at the typical
+                        corner, port registers against the mean arrival
+antenna         pass    no net over the ratio
+parasitics      pass    every loaded net annotated at each corner
+lvs             pass    12 of 12
+routing         pass    no marker by the checker's own run
+power, ir       pass    14.4 mW, drop 0.08% (VDD) and 0.05% (VSS)
+crossings       pass    8 of 8
+equiv, gatesim  pass    final netlist, all 12 bench runs
+drc             pass    no error, macros as black boxes, density not
+                        checked
+==============  ======  ===================================================
+
+The verdict is SIGNOFF OPEN (28 passed, open: slack and electrical), and
+``runs/signoff.csv`` was renewed from it. The project's own checks in
+``make signoff`` all passed: the scan flush of all 8 chains, the
+four-state reset check, the withdrawn-macro check of the final netlist and
+the GDS, the clock insertion (at most 3.0 ns), the grid current (every row
+of both rails matched, none over its limit) and the outline (53.2% as
+placed). The flow's own report gave the same setup slack, and hold 5 ps
+lower at the fast corner. The sign-off command took 4,177 s.
+
 Mutants
 =======
 
