@@ -183,8 +183,8 @@ picture: $(BUILD)/3_3_place.odb scripts/placement_image.py
 # ----------------------------------------------------------------------------
 # Back end: clock tree, routing, final views
 # ----------------------------------------------------------------------------
-include flow/back_end.mk
 include flow/eco.mk
+include flow/back_end.mk
 include flow/signoff.mk
 
 # ----------------------------------------------------------------------------

@@ -44,11 +44,11 @@ $(BUILD)/5_route.odb: $(STAMPS)/detail_route
 # Final views, GDS and picture
 # ----------------------------------------------------------------------------
 # 6_final.odb stands for the DEF, netlist and SPEF written with it
-$(STAMPS)/final: $(BUILD)/5_route.odb flow/finish.tcl $(SETUP) FORCE
+$(STAMPS)/final: $(BUILD)/$(ECO_FINAL).odb flow/finish.tcl $(SETUP) FORCE
 	$(stamp)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
-	$(call run,FINISH_STEP=views $(OPENROAD) flow/finish.tcl,6_final)
+	$(call run,FINISH_STEP=views FINISH_INPUT=$(ECO_FINAL) $(OPENROAD) flow/finish.tcl,6_final)
 
 $(STAMPS)/gds: $(BUILD)/6_final.odb scripts/stream_gds.py FORCE
 	$(stamp)

@@ -4,37 +4,52 @@
 # Included from the Makefile, whose variables, stamps and run macro it uses
 .PHONY: eco
 
+# The second round repairs on the extracted wires of the first one's nets
+ECO_ROUNDS        := 5_eco_1 5_eco_2
+ECO_INPUT_5_eco_1 := 5_route
+ECO_INPUT_5_eco_2 := 5_eco_1
+ECO_FINAL         := 5_eco_2
+
 eco: $(REPORTS)/5_eco.txt
 	@cat $<
 
 # ----------------------------------------------------------------------------
-# Extraction, repair and incremental global route
+# Extraction of each routed database
 # ----------------------------------------------------------------------------
-$(STAMPS)/eco: $(BUILD)/5_route.odb flow/eco.tcl $(SDC_FUNC) $(SETUP) FORCE
+$(patsubst %,$(BUILD)/%_slow.spef,5_route $(ECO_ROUNDS)): $(BUILD)/%_slow.spef: $(BUILD)/%.odb flow/eco.tcl
+	$(call run,ECO_STEP=extract ECO_INPUT=$* ECO_OUTPUT=$* $(OPENROAD) flow/eco.tcl,$*_extract)
+
+# ----------------------------------------------------------------------------
+# Repair and incremental global route
+# ----------------------------------------------------------------------------
+.SECONDEXPANSION:
+$(addprefix $(STAMPS)/,$(ECO_ROUNDS)): $(STAMPS)/%: $(BUILD)/$$(ECO_INPUT_$$*).odb \
+        $(BUILD)/$$(ECO_INPUT_$$*)_slow.spef flow/eco.tcl $(SDC_FUNC) $(SETUP) FORCE
 	$(stamp)
 
-$(BUILD)/5_eco_grt.odb: $(STAMPS)/eco
-	$(call run,ECO_STEP=extract ECO_DB=5_route $(OPENROAD) flow/eco.tcl,5_eco_extract)
-	$(call run,ECO_STEP=repair $(OPENROAD) flow/eco.tcl,5_eco_repair)
+$(patsubst %,$(BUILD)/%_grt.odb,$(ECO_ROUNDS)): $(BUILD)/%_grt.odb: $(STAMPS)/%
+	$(call run,ECO_STEP=repair ECO_INPUT=$(ECO_INPUT_$*) ECO_OUTPUT=$* $(OPENROAD) flow/eco.tcl,$*_repair)
 
 # ----------------------------------------------------------------------------
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------------
-$(STAMPS)/eco_route: $(BUILD)/5_eco_grt.odb flow/eco.tcl $(SETUP) FORCE
+$(patsubst %,$(STAMPS)/%_route,$(ECO_ROUNDS)): $(STAMPS)/%_route: $(BUILD)/%_grt.odb flow/eco.tcl $(SETUP) FORCE
 	$(stamp)
 
-$(BUILD)/5_eco.odb: $(STAMPS)/eco_route
-	$(call run,ECO_STEP=route $(OPENROAD) flow/eco.tcl,5_eco_route)
+$(patsubst %,$(BUILD)/%.odb,$(ECO_ROUNDS)): $(BUILD)/%.odb: $(STAMPS)/%_route
+	$(call run,ECO_STEP=route ECO_INPUT=$(ECO_INPUT_$*) ECO_OUTPUT=$* $(OPENROAD) flow/eco.tcl,$*_route)
 
 # ----------------------------------------------------------------------------
 # Timing on the rerouted block and the stage report
 # ----------------------------------------------------------------------------
-$(REPORTS)/5_eco_timing.txt: $(BUILD)/5_eco.odb $(SDC_FUNC)
-	$(call run,ECO_STEP=extract ECO_DB=5_eco $(OPENROAD) flow/eco.tcl,5_eco_extract_rerouted)
-	$(call run,ECO_STEP=report $(OPENROAD) flow/eco.tcl,5_eco_report)
+$(patsubst %,$(REPORTS)/%_timing.txt,$(ECO_ROUNDS)): $(REPORTS)/%_timing.txt: $(BUILD)/%_slow.spef $(SDC_FUNC)
+	$(call run,ECO_STEP=report ECO_INPUT=$(ECO_INPUT_$*) ECO_OUTPUT=$* $(OPENROAD) flow/eco.tcl,$*_report)
 
 # The router prints its marker count once per iteration
-$(REPORTS)/5_eco.txt: $(REPORTS)/5_eco_timing.txt
-	@{ cat $(REPORTS)/5_eco_repair.txt $<; \
-	   grep 'Number of violations' $(LOGS)/5_eco_route.log | \
-	       awk '{ printf "router markers, iteration %-3d %8d\n", NR - 1, $$NF }'; } > $@
+$(REPORTS)/5_eco.txt: $(patsubst %,$(REPORTS)/%_timing.txt,$(ECO_ROUNDS))
+	@for round in $(ECO_ROUNDS); do \
+	    echo "$$round"; \
+	    cat $(REPORTS)/$${round}_repair.txt $(REPORTS)/$${round}_timing.txt; \
+	    grep 'Number of violations' $(LOGS)/$${round}_route.log | \
+	        awk '{ printf "router markers, iteration %-3d %8d\n", NR - 1, $$NF }'; \
+	done > $@

@@ -3,19 +3,23 @@
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
 
+# Each round reads ECO_INPUT and its SPEFs and writes ECO_OUTPUT, so that a
+# second round repairs on the extracted wires of the first round's new nets
+set eco_input  $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 # Extraction drops the router's patches from the database, so it runs in a
 # session of its own and the repair reads its SPEF of each corner
 if {$::env(ECO_STEP) eq "extract"} {
-    set stage $::env(ECO_DB)
-    read_db $build_dir/$stage.odb
+    read_db $build_dir/${eco_input}.odb
     reset_cut_resistance
     define_process_corner -ext_model_index 0 extraction
     extract_parasitics -ext_model_file $extraction_rules
-    write_spef $build_dir/$stage.spef
-    write_corner_spefs $build_dir/$stage.spef
+    write_spef $build_dir/${eco_input}.spef
+    write_corner_spefs $build_dir/${eco_input}.spef
     exit
 }
 
@@ -26,7 +30,7 @@ if {$::env(ECO_STEP) eq "extract"} {
 # alone in its first three iterations and rips them up later only where a
 # marker touches them.
 if {$::env(ECO_STEP) eq "route"} {
-    read_db $build_dir/5_eco_grt.odb
+    read_db $build_dir/${eco_output}_grt.odb
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
     # The router rewrites every net with a non-default rule when it reads a
@@ -48,14 +52,14 @@ if {$::env(ECO_STEP) eq "route"} {
             incr unwired
         }
     }
-    file delete $report_dir/5_eco_drc.rpt
+    file delete $report_dir/${eco_output}_drc.rpt
     if {$unwired > 0} {
-        detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 16 -verbose 1
+        detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -droute_end_iter 16 -verbose 1
     }
 
     # Rerouted long nets can break the antenna ratio again. Diodes are added
     # and only their nets routed again, as after the first detailed route.
-    for {set round 1} {$round <= 3} {incr round} {
+    for {set round 1} {$round <= 5} {incr round} {
         set violations [check_antennas]
         puts "antenna round $round: $violations nets over the ratio"
         if {$violations == 0} {
@@ -65,10 +69,10 @@ if {$::env(ECO_STEP) eq "route"} {
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         global_connect
-        detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 16 -verbose 1
+        detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -droute_end_iter 16 -verbose 1
     }
-    check_antennas -report_file $report_dir/5_eco_antenna.rpt
-    write_db $build_dir/5_eco.odb
+    check_antennas -report_file $report_dir/${eco_output}_antenna.rpt
+    write_db $build_dir/${eco_output}.odb
     exit
 }
 
@@ -91,22 +95,41 @@ proc report_slack {file stage} {
 # Timing of the rerouted block
 # ----------------------------------------------------------------------------
 if {$::env(ECO_STEP) eq "report"} {
-    read_db $build_dir/5_eco.odb
+    read_db $build_dir/${eco_output}.odb
     set_wire_models {slow fast}
     read_constraints $::env(SDC_FUNC) 1
     unset_case_analysis [get_ports {scan_en test_mode}]
-    read_spef -corner slow $build_dir/5_eco_slow.spef
-    read_spef -corner fast $build_dir/5_eco_fast.spef
-    set report [open $report_dir/5_eco_timing.txt w]
+    read_spef -corner slow $build_dir/${eco_output}_slow.spef
+    read_spef -corner fast $build_dir/${eco_output}_fast.spef
+    set report [open $report_dir/${eco_output}_timing.txt w]
     report_slack $report rerouted
     close $report
     exit
 }
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/${eco_input}.odb
 set_wire_models {slow fast}
+
+# Placement estimate of the nets that repair makes or changes
+# On run 6 the placement estimate of long nets summed to 21.7% under the
+# extraction (Run 7. Parasitic Correlation), because its Steiner trees cross
+# the banks. Run 9's ECO rerouted its new nets about 0.7 ns slower than it
+# had estimated, so the estimate is raised by 1 / (1 - 0.217).
+source $flow_dir/wire_rc.tcl
+set estimate_scale [expr {1.0 / (1.0 - 0.217)}]
+foreach corner {slow fast} {
+    set scale [expr {$estimate_scale * $cap_scale($corner) / $cap_scale(slow)}]
+    foreach {kind resistance capacitance} $wire_kinds {
+        set_wire_rc -corner $corner -$kind -resistance [expr {$resistance * $estimate_scale}] \
+            -capacitance [expr {$capacitance * $scale}]
+    }
+}
+
+# The Liberty limits, which sign-off uses, without the flow's tighter ones.
+# Extracted wires need no margin for an estimate, and on run 9 the flow's
+# limits made repair buffer 32 nets that sign-off passed, which put the
+# macro enables 0.7 ns behind (run 10).
 read_constraints $::env(SDC_FUNC) 1
-set_repair_limits
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
@@ -158,15 +181,115 @@ global_route -start_incremental
 # stops on the nets that these left pending (EST-0104). An estimate from the
 # global route stops in the same way.
 estimate_parasitics -placement
-read_spef -corner slow $build_dir/5_route_slow.spef
-read_spef -corner fast $build_dir/5_route_fast.spef
+read_spef -corner slow $build_dir/${eco_input}_slow.spef
+read_spef -corner fast $build_dir/${eco_input}_fast.spef
 
-set report [open $report_dir/5_eco_repair.txt w]
+set report [open $report_dir/${eco_output}_repair.txt w]
 puts $report [format "%-8s %-6s %-6s %10s %10s" stage corner check "WNS ns" "TNS ns"]
 report_slack $report routed
 
+# OpenSTA counts up to 15 loads on a few drivers where sign-off counts 8 and
+# passes them. Those nets are held out of repair_design, because splitting
+# fanout16554 in run 10's first trial put u_way[1]'s A_MEN 0.7 ns late once
+# routed.
+report_check_types -max_fanout -violators > $report_dir/${eco_output}_fanout.rpt
+set held {}
+set fanout_report [open $report_dir/${eco_output}_fanout.rpt]
+foreach line [split [read $fanout_report] \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\d+\s+\d+\s+.*VIOLATED} $line -> inst_name pin_name]} {
+        continue
+    }
+    # The database keeps the brackets of a name escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    set net [[$inst findITerm $pin_name] getNet]
+    if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+close $fanout_report
+puts $report [format "%-28s %8d" "nets held for fanout" [llength $held]]
+
 repair_design -slew_margin 10 -cap_margin 20
-repair_timing -setup -setup_margin 0.02
+foreach net $held {
+    $net setDoNotTouch 0
+}
+
+# A driver that repair_design leaves over its load limit takes the next
+# drive strength of its cell. On run 9's routed block it buffered no
+# flip-flop output (u_background.u_learn.cnt_learn_key[52], 324 fF on a
+# sdfrbpq_1).
+report_check_types -max_capacitance -violators > $report_dir/${eco_output}_load.rpt
+set load_report [open $report_dir/${eco_output}_load.rpt]
+set upsized 0
+foreach line [split [read $load_report] \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+.*VIOLATED} $line -> inst_name pin_name]} {
+        continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+        continue
+    }
+    set stronger {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {[regexp "^${family}_(\\d+)\$" [$candidate getName] -> size] && $size > $drive} {
+                lappend stronger [list $size [$candidate getName]]
+            }
+        }
+    }
+    if {$stronger ne ""} {
+        set choice [lindex [lsort -integer -index 0 $stronger] 0 1]
+        replace_cell [get_cells [string map {[ \\[ ] \\]} $inst_name]] $choice
+        puts "load: $inst_name $master -> $choice"
+        incr upsized
+    }
+}
+close $load_report
+puts $report [format "%-28s %8d" "drivers upsized for load" $upsized]
+
+# A net that repair_design leaves over the slew limit gets a buffer beside
+# its driver. Repair judges buffering on its own estimate, and on run 9's
+# routed block it left the a21oi_2 of the raw table read on 0.40 pF at
+# 2.6 ns.
+report_check_types -max_slew -violators > $report_dir/${eco_output}_slew.rpt
+set slew_report [open $report_dir/${eco_output}_slew.rpt]
+set slow_nets {}
+foreach line [split [read $slew_report] \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+.*VIOLATED} $line -> inst_name pin_name]} {
+        continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [lsearch -exact $slow_nets $net] < 0} {
+        lappend slow_nets $net
+    }
+}
+close $slew_report
+set dbu [$block getDbUnitsPerMicron]
+foreach net $slow_nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set pin [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads [get_pins $pin]
+        }
+    }
+    lassign [$driver getLocation] x y
+    # Without names of its own the command stops in odb's name maker
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -buffer_name eco_slew -net_name eco_slew_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts "slew: [$net getName] buffered beside [$driver getName]"
+}
+puts $report [format "%-28s %8d" "nets buffered for slew" [llength $slow_nets]]
+
+# Moves that merge or copy nets are left out, because they make long nets
+# whose routes the estimate knows least
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03
 report_slack $report repaired
 
@@ -258,6 +381,6 @@ foreach net [$block getNets] {
 }
 puts $report [format "%-28s %8d" "nets without wires" $unwired]
 close $report
-puts [read [open $report_dir/5_eco_repair.txt]]
+puts [read [open $report_dir/${eco_output}_repair.txt]]
 
-write_db $build_dir/5_eco_grt.odb
+write_db $build_dir/${eco_output}_grt.odb

@@ -13,7 +13,8 @@ read_corner_libraries fast fast
 # The database and the DEF are written before extraction, which drops the
 # router's patches
 if {$::env(FINISH_STEP) eq "views"} {
-    read_db $build_dir/5_route.odb
+    # The last round of the ECO stage
+    read_db $build_dir/$::env(FINISH_INPUT).odb
     set block [ord::get_db_block]
 
     write_db  $build_dir/6_final.odb
@@ -67,9 +68,9 @@ if {$::env(FINISH_STEP) eq "views"} {
         }
     }
 
-    # Markers that the detailed router left
+    # Markers that the last detailed route left
     set markers 0
-    set drc_report $report_dir/5_route_drc.rpt
+    set drc_report $report_dir/$::env(FINISH_INPUT)_drc.rpt
     if {[file exists $drc_report]} {
         set drc [open $drc_report]
         foreach line [split [read $drc] \n] {

@@ -48,7 +48,7 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
 # Sign-off run
 # ----------------------------------------------------------------------------
 # The flow to GDS without the insertion report, which is a step of its own
-FINAL_RESULTS := $(BUILD)/6_final.gds $(BUILD)/layout.png \
+FINAL_RESULTS := $(BUILD)/6_final.gds $(BUILD)/layout.png $(REPORTS)/5_eco.txt \
                  $(REPORTS)/6_final_func_timing.txt $(REPORTS)/6_final_shift_timing.txt
 SIGNOFF_FLAGS ?=
 
