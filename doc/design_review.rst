@@ -117,11 +117,13 @@ the implementation run whose record shows it.
 |        |          | overflowed by 16,000 to 38,000 in runs 2 to  | has about 1,770 tracks on Metal3 and Metal5  |                |                  |
 |        |          | 5, whatever was done at the mouths.          | (section 11.2).                              |                |                  |
 +--------+----------+----------------------------------------------+----------------------------------------------+----------------+------------------+
-| F2     | Serious  | Exclusive fences on the channels keep every  | No fences. Cells never lie on a bank, so a   | Fixed in the   | Run 6 placement, |
-|        |          | cell that the tools add (tree, tie and hold  | way's cells lie in its channel or the west   | specification  | floorplan check  |
-|        |          | buffers) out of the channels, and the west   | strip, which the floorplan check holds       | and flow       |                  |
-|        |          | strip overfills. A fenced trial placement    | (section 11.3).                              |                |                  |
-|        |          | missed setup by 12.2 ns on smeared logic.    |                                              |                |                  |
+| F2     | Serious  | Exclusive fences on the channels keep every  | No lasting fences. The second global         | Fixed in the   | Runs 6 and 9     |
+|        |          | cell that the tools add (tree, tie and hold  | placement pass fences each channel for the   | specification  | placement,       |
+|        |          | buffers) out of the channels, and the west   | cells that the first pass put there and      | and flow       | floorplan check  |
+|        |          | strip overfills. A fenced trial placement    | drops the fences after it, so that cells     |                |                  |
+|        |          | missed setup by 12.2 ns on smeared logic.    | added later are legalised in the channels.   |                |                  |
+|        |          |                                              | Cells never lie on a bank, which the         |                |                  |
+|        |          |                                              | floorplan check holds (section 11.3).        |                |                  |
 +--------+----------+----------------------------------------------+----------------------------------------------+----------------+------------------+
 | F3     | Minor    | A bank flush with the core edge leaves less  | Every bank keeps a 5 um keep-out in which no | Fixed in the   | Run 6 detailed   |
 |        |          | than a row at its pin edge. A strap's via    | row lies, so no rail or via stack comes      | floorplan      | route            |

@@ -731,10 +731,13 @@ pins.
 
 East of the strip, rows exist only inside the channels. The placer is free
 to put any cell in a channel, and cells never lie on a bank, so the cells of
-a way lie in the channel of their row or in the west strip. A net with loads
-in both channels gets one buffer at each channel's mouth, so that each row
-is reached east-west from the strip. Tie cells are shared by up to 8 nearby
-flip-flops.
+a way lie in the channel of their row or in the west strip. The second
+global placement pass holds the cells that the first pass put in a channel
+inside a fence of that channel, and the fences are dropped after that pass,
+so that cells added by repair and the clock tree are legalised freely. A
+net with loads in both channels gets one buffer at each channel's mouth, so
+that each row is reached east-west from the strip. Tie cells are shared by
+up to 8 nearby flip-flops.
 
 11.4 Pins
 ---------

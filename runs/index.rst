@@ -11,12 +11,12 @@ slow corner for setup and at the worse of the slow and fast corners for
 hold, in mode func. For runs 1 to 5 it is measured by the flow's own
 reports (OpenSTA with 5% derates and the SDC's uncertainty), with ideal
 clocks before the clock tree. For run 6 it is the sign-off command's, on
-extracted parasitics, and so is run 9's, which the flow's own final report
-equals. Run 8's figures are from placement parasitics. Overflow is the
-global router's total, and DRC is the detailed router's count of markers.
-``runs/signoff.csv`` holds the main
-figures of the last full sign-off run and is written by
-``signoff run --record``.
+extracted parasitics, and so are those of runs 9 and 10, which the flow's
+own final report equals within a few ps. Run 8's figures are from
+placement parasitics. Overflow is the global router's total, and DRC is the
+detailed router's count of markers. ``runs/signoff.csv`` holds the main
+figures of the last full sign-off run and is written by ``signoff run
+--record``.
 
 ===  =======================================  ==================  =======  ======  ======  ========  ====  ==========  ======
 Run  Content                                  Stage reached       WNS ns   TNS ns  Hold    Overflow  DRC   Core um2    Cells
@@ -30,6 +30,7 @@ Run  Content                                  Stage reached       WNS ns   TNS n
 7    Wire models fitted on run 6              analysis            n/a      n/a     n/a     n/a       n/a   n/a         n/a
 8    Clock tree rework on run 6's placement   clock tree          -0.059   -0.36   +0.078  n/a       n/a   3,484,914   n/a
 9    Closure run, fitted wire models          sign-off            -1.470   -13.29  met     0         0     3,484,914   32,899
+10   ECO stage on run 9's route               sign-off            +0.079   0       met     0         0     3,484,914   32,911
 ===  =======================================  ==================  =======  ======  ======  ========  ====  ==========  ======
 
 The overflow of run 2 comes from a 40-iteration trial, that of run 3 from a

@@ -12,73 +12,89 @@ one 256x32 single-port SRAMs.
 
 ![Routed block](doc/images/grouse_mle_routed.png)
 
-The picture shows the routed block of run 9: the 2 x 2 way-slice block at
+The picture shows the routed block of run 10: the 2 x 2 way-slice block at
 the east edge, with a channel of 372 um between the banks of each row, and
 the port table and instance table in the west strip.
 
-**The block is not signed off.** `make signoff` from a clean clone gives
-SIGNOFF OPEN for run 9 (28 checks pass, slack and electrical open). Setup at the slow corner misses by 1.470 ns on 99 of
-12,110 endpoints, and the electrical check finds 2 pins over the slew limit
-and one over its load limit, all on the raw table read from the scheduler
-into the upper channel and back. Both stand in `signoff/pending` with
-their figures. Every other check of the command passes, recovery, clock-pin
-slew and antennas among them, as do the project's own checks in `make
-signoff`. The RTL is frozen from run 6 on (Block Specification, section
-16).
+**The block is signed off.** `make signoff` from a clean clone of commit
+a380bd0 gives SIGNOFF PASS at `grouse_mle` (30 checks pass; frozen, levels,
+faults and record not applicable) for run 10, and every project check in it
+passes: the scan flush of all 8 chains, the four-state reset check, the
+withdrawn-macro check, clock insertion, grid current and outline. The RTL
+is frozen from run 6 on (Block Specification, section 16).
 
 ## Targets and measured results
 
-Figures name the run that made them. Bench, coverage and mutant figures come
-from `make test` (`signoff run signoff/grouse_mle.toml --only
-lock,design,bench,coverage,mutants`) on a clean clone of commit e8721df.
-Layout figures come from the sign-off command in run 9 (extracted
-parasitics, slow corner with maximum RC and fast corner with minimum RC,
-5% OCV), unless the row says otherwise. The flow's own report on the final
-database gives the same setup and hold figures.
+Figures name the run that made them. Layout, bench, coverage and mutant
+figures come from the sign-off command in the release run (run 10: `make
+signoff` on a clean clone of commit a380bd0 with run 9's routed database,
+extracted parasitics, slow corner with maximum RC and fast corner with
+minimum RC, 5% OCV), unless the row says otherwise. The flow's own report on
+the final database gives the same setup figure and hold within 1 ps.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Lookup rate, workload | at least 35.7 Mpps | 42.02 Mpps | bench, workload |
-| Lookup latency | at most 8 cycles | 7 cycles | bench, workload |
-| Sweep pass at full load | at most 100 us | 60.72 us | bench, workload |
-| Core clock, slow corner setup | 8.70 ns, WNS at least 0 | WNS -1.470 ns, 99 of 12,110 endpoints, TNS -13.29 ns; recovery +0.548 ns | run 9 |
-| Hold, slow and fast corners | WNS at least 0 | +0.222 ns slow, +0.055 ns fast (both modes) | run 9 |
-| Shift mode, 40 ns | met | setup +13.03 ns, hold +0.055 ns | run 9 |
-| Clock insertion delay | at most 3.0 ns | flops 1.143 to 2.158 ns, gates 0.845 to 1.737 ns, macros 1.695 to 1.881 ns (final database, extracted, `scripts/clock_insertion.tcl`) | run 9 |
-| Port registers against the mean clock | within 500 ps | 0.079 ns (req_*), 0.108 ns (res_*) on the final database | run 9 |
-| Clock-pin slew, typical corner | at most 150 ps | met, 50.7 ps worst | run 9 |
-| Outline and utilisation | 3:2, 53% as placed | die 2,306.88 x 1,546.02 um, 53.2% as placed (55.5% routed) | run 9 |
-| Standard cells as placed | about 31,000 | 29,504 placed, 32,899 routed | run 9 |
-| Static IR drop per rail | at most 2.5% | 0.08% VDD, 0.05% VSS at 14.4 mW | run 9 |
-| Signals on Metal1 to Metal5 | | Metal2 to Metal5, routing check passes | run 9 |
-| Antennas | none over the ratio | none | run 9 |
-| DRC, LVS | clean | DRC clean (kit deck, density not checked by the command); LVS clean | run 9 |
-| Withdrawn 1024x64 macro | absent | absent from the final netlist and the GDS (`scripts/check_withdrawn.py`) | run 9 |
-| RTL line and branch coverage | at least 90% | 99.49% and 99.54% | make test |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (30 of 30, 19 of 20) | make test |
+| Lookup rate, workload | at least 35.7 Mpps | 42.02 Mpps | run 10, bench workload |
+| Lookup latency | at most 8 cycles | 7 cycles | run 10, bench workload |
+| Sweep pass at full load | at most 100 us | 60.72 us | run 10, bench workload |
+| Core clock, slow corner setup | 8.70 ns, WNS at least 0 | WNS +0.079 ns (u_scheduler.init_busy to u_way[1].u_bank1 A_DIN[21]); recovery +0.529 ns | run 10 |
+| Setup, typical and fast corners | WNS at least 0 | +2.679 ns typical, +3.409 ns fast | run 10 |
+| Hold, slow, typical and fast corners | WNS at least 0 | +0.220, +0.116 and +0.055 ns (both modes) | run 10 |
+| Shift mode, 40 ns | met | setup +13.035 ns slow, hold +0.055 ns fast | run 10 |
+| Slew, load and fanout | Liberty limits | no pin over (worst slew 0.521 ns against 0.595 ns on a macro pin) | run 10 |
+| Clock insertion delay | at most 3.0 ns | flops 1.143 to 2.162 ns, gates 0.845 to 1.739 ns, macros 1.699 to 1.857 ns (final database, extracted, `scripts/clock_insertion.tcl`) | run 10 |
+| Port registers against the mean clock | within 500 ps | 0.315 ns worst at the slow corner (sign-off clocks check); 0.087 ns (req_*) and 0.110 ns (res_*) by `scripts/clock_insertion.tcl` | run 10 |
+| Clock-pin slew, typical corner | at most 150 ps | 50.7 ps worst | run 10 |
+| Outline and utilisation | 3:2, 53% as placed | die 2,306.88 x 1,546.02 um, 53.2% as placed (55.5% routed) | runs 9 and 10 |
+| Standard cells as placed | about 31,000 | 29,504 placed (run 9), 32,911 routed (run 10) | runs 9 and 10 |
+| Static IR drop per rail | at most 2.5% | 0.083% VDD, 0.049% VSS at 14.44 mW | run 10 |
+| Signals on Metal1 to Metal5 | | Metal2 to Metal5, routing check passes | run 10 |
+| Antennas | none over the ratio | none | run 10 |
+| DRC, LVS | clean | DRC clean (kit deck, 590 rules, density not checked by the command); LVS clean | run 10 |
+| Withdrawn 1024x64 macro | absent | absent from the final netlist and the GDS (`scripts/check_withdrawn.py`) | run 10 |
+| RTL line and branch coverage | at least 90% | 99.49% and 99.54% | run 10 |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (30 of 30, 19 of 20) | run 10 |
 
 ## Status
 
 Closed: the specification, the reference model, the full-size RTL (frozen),
-the self-checking bench with twelve runs (all pass on the RTL and on the
-final netlist), coverage and mutants, the four-state reset check in Icarus
-(`make xprop`), the scan flush of all 8 chains (`make scan-shift`), the
-constraints of both modes, the frozen outline, placement, the clock tree,
-the core reset's recovery, global and detailed routing with antenna
-repair, the GDS, LVS, equivalence, crossings, power and IR drop, and the
-hand-off views (`make views`, with the LEF abstract and the Liberty models
-committed under `views/`).
+the self-checking bench with twelve runs (all pass on the RTL, the
+synthesised and the final netlist), coverage and mutants, the four-state
+reset check in Icarus (`make xprop`), the scan flush of all 8 chains (`make
+scan-shift`), the constraints of both modes, the frozen outline, placement,
+the clock tree, the core reset's recovery, global and detailed routing with
+antenna repair, the ECO stage, the GDS, LVS, equivalence, crossings, power
+and IR drop, and the hand-off views (`make views`, with the LEF abstract and
+the Liberty models committed under `views/`).
 
-The flow's wire models and timing views were fitted to the sign-off
-extraction (run 7), and its final report now equals the sign-off
-command's. Open: setup on the raw table read and a few clock gate enables,
-and the slew and load of that net. The ECO stage (`make eco`) repairs
-them on the routed block, but its detailed route leaves the clock trunk
-nets with the double-spacing rule open, so it is not part of `make
-signoff` (run 9 record). The fenced placement pass cannot be timing driven
-while its exclusive fences stand (RSZ-2008). Mutant 105 survives and is
-argued equivalent at the ports in the run 9 record. The open items are
-listed in `signoff/pending`, and the runs in `runs/index.rst`.
+The ECO stage repairs the routed block on its extracted parasitics in two
+rounds, rerouting only the nets that it changes (run 10 record). The
+fenced placement pass is not timing driven while its exclusive fences
+stand (RSZ-2008, run 9 record). Mutant 105 survives and is argued
+equivalent at the ports in the run 9 record. `signoff/pending` is empty,
+and the runs are listed in `runs/index.rst`.
+
+## Release 1.0
+
+The release run is run 10: `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+on a clean clone of commit a380bd0, with the build of runs 9 and 10 copied
+in, so that every stage up to the detailed route was taken from its content
+stamp and the ECO stage's repair steps ran again with the same result
+(run 10 record). Its verdict is SIGNOFF PASS, and `runs/signoff.csv` was
+renewed from it. `signoff run signoff/grouse_mle.toml --release` on its
+results gives SIGNOFF PASS (31 checks passed, record among them; frozen, levels and
+faults not applicable).
+
+Closed at this release: every check of the sign-off command and every
+project check, with nothing left in `signoff/pending`. The views of the
+release (`make views`) are the GDS (53.1 MB), the LEF abstract (40 kB,
+committed), the Liberty models of the slow, typical and fast corners
+(127 kB each, committed), the netlists with and without supplies (4.5 and
+5.5 MB), the SPEF (44.6 MB), the SDC of each mode (86 kB) and the pin map.
+Still open, none of them a sign-off item: the fenced placement pass is not
+timing driven (RSZ-2008), mutant 105 survives and is argued equivalent,
+and the ECO stage's `GRT-0703` on trial A's second round was not traced
+(records 9 and 10). The integration notes are in `doc/integration.rst`.
 
 ## Building and testing
 
@@ -94,8 +110,8 @@ are not part of the repository.
 | `make scan-shift`, `make check-sim-cases` | Scan flush of the placed netlist, and the bad inputs of both simulation checks |
 | `make synth` | Synthesis to `build/grouse_mle/1_synth.v` |
 | `make place reports` | The flow through detailed placement, and timing at both corners in both modes |
-| `make cts`, `make route`, `make finish` | Clock tree with its insertion report, global and detailed routing with antenna repair, and the final database, GDS, picture and timing reports |
-| `make eco` | ECO stage on the routed database with its report (not part of `make signoff`, see the run 9 record) |
+| `make cts`, `make route`, `make finish` | Clock tree with its insertion report, global and detailed routing with antenna repair, and the ECO stage, final database, GDS, picture and timing reports |
+| `make eco` | ECO stage on the routed database: two rounds of repair on extracted parasitics, each rerouting only the nets that it changed, with the report `build/grouse_mle/reports/5_eco.txt` (part of `make finish` and `make signoff`) |
 | `make views`, `make update-views` | Hand-off views: GDS, LEF abstract, Liberty for each corner, netlists with and without supplies, SPEF, SDC and pin map; the second copies the LEF and Liberty into `views/` |
 | `make signoff` | Every result from a clean checkout to GDS, the sign-off command and the project's own checks, with a summary in `build/grouse_mle/reports/signoff_summary.txt` |
 | `make check-signoff-cases` | Bad inputs of the grid current and outline checks |
