@@ -138,3 +138,88 @@ the implementation run whose record shows it.
 The second review's cases change the learn, sweep, count and mailbox rules.
 Their outcomes for requests that meet on one address or resource are given
 in the GROUSE-MLE Interface Specification, section 4.
+
+
+====================
+2. ECO 1 Findings
+====================
+
+The change of ECO 1, the instance flush of the GROUSE-MLE Block
+Specification, section 17, was reviewed as a change on top of release 1.0.
+Its findings are E-1 to E-5, listed below with the same columns as above.
+Section numbers refer to the Block Specification. For E-2 to E-4 the last
+column names the check of the ECO run, whose record is run 12.
+
++--------+----------+----------------------------------------------+--------------------------------------------+----------------+--------------------+
+| Case   | Severity | Failing case                                 | Fix, or reason for none                    | Status         | Covered by         |
++========+==========+==============================================+============================================+================+====================+
+| E-1    | Serious  | After a core reset a free slot's instance    | The request stage takes a snapshot of the  | Fixed in the   | eco_request_stage  |
+|        |          | field is 0. A request for a host of instance | slots that hold an active instance flush   | specification  |                    |
+|        |          | 0 on id 5 took its request-stage instance    | of the request's instance and carries it   |                |                    |
+|        |          | match from that free slot, and a             | to both compares. A slot accepted or freed |                |                    |
+|        |          | FLUSH_INSTANCE of instance 7 sparing id 3    | since the snapshot masks nothing for that  |                |                    |
+|        |          | was accepted into the slot one cycle later.  | lookup (section 17.5).                     |                |                    |
+|        |          | The host's entry was masked while the learn  |                                            |                |                    |
+|        |          | unit saw no flush of instance 0, so the host |                                            |                |                    |
+|        |          | was inserted again, giving two copies and a  |                                            |                |                    |
+|        |          | count of 2. A retired slot reused between    |                                            |                |                    |
+|        |          | the request stage and the compare did the    |                                            |                |                    |
+|        |          | same.                                        |                                            |                |                    |
++--------+----------+----------------------------------------------+--------------------------------------------+----------------+--------------------+
+| E-2    | Serious  | Copying fan-in cones from the reference      | A hand-written gate-level patch of the new | Open (run 12)  | Run 12 record      |
+|        |          | netlist into the released database replaces  | registers and their terms only, proved by  |                | (cells added,      |
+|        |          | repaired gates up to the release's worst     | equivalence with the reference netlist.    |                | removed and        |
+|        |          | path from u_scheduler.init_busy, and the     |                                            |                | resized, nets      |
+|        |          | patch grows to a few thousand cells.         |                                            |                | rerouted, against  |
+|        |          |                                              |                                            |                | the ECO's own      |
+|        |          |                                              |                                            |                | goals, and setup   |
+|        |          |                                              |                                            |                | of the init_busy   |
+|        |          |                                              |                                            |                | paths before and   |
+|        |          |                                              |                                            |                | after)             |
++--------+----------+----------------------------------------------+--------------------------------------------+----------------+--------------------+
+| E-3    | Serious  | The new flip-flops fall out of scan.         | The new registers are scan flip-flops      | Open (run 12)  | Scan flush of      |
+|        |          |                                              | stitched into the chain that holds the     |                | every chain on the |
+|        |          |                                              | flush slots.                               |                | ECO database, with |
+|        |          |                                              |                                            |                | the new flops      |
+|        |          |                                              |                                            |                | counted            |
++--------+----------+----------------------------------------------+--------------------------------------------+----------------+--------------------+
+| E-4    | Serious  | The clock tree cannot stay unchanged. Each   | The clock tree stays frozen in the         | Open (run 12)  | Frozen check of    |
+|        |          | slot's gate grows from 9 to 19 flops against | sign-off configuration of the ECO level,   |                | the ECO level, and |
+|        |          | the leaf fanout limit of 8, so new leaf      | with the new flops and leaf buffers listed |                | clock insertion on |
+|        |          | buffers are needed, and the gate names are   | as exceptions, each with its reason. A new |                | the ECO database   |
+|        |          | enumerated at synthesis.                     | flop joins a gate by the gate's enable     |                | (every flop, gate  |
+|        |          |                                              | function.                                  |                | and macro at most  |
+|        |          |                                              |                                            |                | 3.0 ns)            |
++--------+----------+----------------------------------------------+--------------------------------------------+----------------+--------------------+
+| E-5    | Minor    | The flush-done event lost spare_none.        | The event carries spare_none in MAC bit 1  | Fixed in the   | eco_events         |
+|        |          |                                              | (section 17.8).                            | specification  |                    |
++--------+----------+----------------------------------------------+--------------------------------------------+----------------+--------------------+
+
+The review also checked the points below and found them sound.
+
++----------------------------------------------+----------------------------------------------------------------+
+| Point                                        | Result                                                         |
++==============================================+================================================================+
+| Merged decrements of an instance flush       | A row still removes at most 8 entries, merged by instance, so  |
+|                                              | a pass stays within 71.2 us (section 14.2).                    |
++----------------------------------------------+----------------------------------------------------------------+
+| Masking by req_instance                      | Right for hits, because the tag holds the instance. Masked     |
+|                                              | entries are valid, so they are never free.                     |
++----------------------------------------------+----------------------------------------------------------------+
+| Instance flush and flush by id on one entry  | One removal and one decrement.                                 |
++----------------------------------------------+----------------------------------------------------------------+
+| Spared id under a flush by id                | Stays ineligible until the flush by id retires.                |
++----------------------------------------------+----------------------------------------------------------------+
+| Two instance flushes of one instance         | They act as their union.                                       |
++----------------------------------------------+----------------------------------------------------------------+
+| Learn in its write stage                     | Caught by the write-slot check on the slots of the next cycle  |
+|                                              | (section 17.6).                                                |
++----------------------------------------------+----------------------------------------------------------------+
+| Raw writes during an instance flush          | They behave as during a FLUSH.                                 |
++----------------------------------------------+----------------------------------------------------------------+
+| Resets                                       | A core reset clears the slots, and a ring reset leaves them.   |
++----------------------------------------------+----------------------------------------------------------------+
+| Opcode 13 with length 5                      | Fits the ring's framing (section 9.1).                         |
++----------------------------------------------+----------------------------------------------------------------+
+| New FLUSH_SLOT fields                        | Fit bits that read 0 in release 1.0 (section 17.3).            |
++----------------------------------------------+----------------------------------------------------------------+

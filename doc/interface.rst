@@ -416,3 +416,238 @@ reply, so the controller reads back the state it needs. If the command was
 executing in the core, its reply is dropped on the core side. An event still
 in the response mailbox is lost and is not counted in EVENT_LOST. Nothing is
 carried out or sent twice.
+
+==========================
+5. ECO 1: Instance Flush
+==========================
+
+ECO 1 adds the command FLUSH_INSTANCE, which removes the dynamic entries of
+one instance except those on one spared id, in one flush slot and one sweep
+pass. Its function is described in the GROUSE-MLE Block Specification,
+section 17. The ports are unchanged, and sections 1 to 4 apply wherever this
+section does not change them.
+
+5.1 Packet
+----------
+
+The header of FLUSH_INSTANCE is 0xD5 (opcode 13, length 5). The bytes that
+follow the header are listed below in the order in which they travel. Bits
+shown as 0 must be sent as 0, and the node ignores them.
+
+====  ===========================
+Byte  Content
+====  ===========================
+1     dest
+2     seq
+3     instance[7:0]
+4     {6'b0, spare_none, id[8]}
+5     id[7:0]
+====  ===========================
+
+For example, D5 4D 07 2A 01 05 asks node 0x4D, with sequence number 7, to
+flush instance 0x2A and spare id 0x105, and D5 4D 08 2A 03 05 flushes every
+dynamic entry of instance 0x2A.
+
+5.2 Action and Reply
+--------------------
+
+The command acts as listed below, in the form of section 3.1.
+
+==============  ====================================================================================================
+Command         Action
+==============  ====================================================================================================
+FLUSH_INSTANCE  Starts a flush of the instance if a flush slot is free. The reply is sent once the flush is accepted,
+                before any row is swept. The flush takes a slot for a full pass even when the instance has no entry.
+==============  ====================================================================================================
+
+The status values of section 3.2 become those below.
+
+======  ============  ===========================================================================
+Status  Name          Cause
+======  ============  ===========================================================================
+0       ok            The command was carried out
+1       busy          Another command is outstanding, the core is in reset or initialising, or
+                      no flush slot is free
+2       bad command   An opcode other than 1 to 10 and 13, or a length that does not match the
+                      opcode
+======  ============  ===========================================================================
+
+Busy for flush slots applies to FLUSH and FLUSH_INSTANCE, and busy during
+initialisation applies to FLUSH_INSTANCE as to every table command. The
+reply has no data bytes, so its header is 0xB3. A FLUSH_INSTANCE answered
+busy or bad takes no slot and has no effect. Opcode 13 with any length
+other than 5 is a bad command, and opcodes 14 and 15 remain bad commands.
+
+5.3 FLUSH_SLOT Registers
+------------------------
+
+The flush slot registers of section 2 change as listed below. The other
+registers are unchanged, and STATUS bit 1 is 1 while a slot of either kind
+is active.
+
+==========  ===============  ======  ===========  ==================================================================
+Address     Name             Access  Reset        Content
+==========  ===============  ======  ===========  ==================================================================
+0x04        FLUSH_SLOT0      RO      0x00000000   Bit 31 active, bit 30 kind (1 instance flush), bit 29 spare_none,
+                                                  bit 28 instance[7], [25:16] rows still to cover (1 to 512),
+                                                  [15:9] instance[6:0], [8:0] flushed id or spared id
+0x05        FLUSH_SLOT1      RO      0x00000000   As FLUSH_SLOT0
+0x06        FLUSH_SLOT2      RO      0x00000000   As FLUSH_SLOT0
+0x07        FLUSH_SLOT3      RO      0x00000000   As FLUSH_SLOT0
+==========  ===============  ======  ===========  ==================================================================
+
+For a flush by id, bits 30 to 28 and 15:9 read 0 and bits 8:0 hold the
+flushed id. For an instance flush, bits 8:0 hold the spared id, also when
+spare_none is 1. Bits 27:26 read 0. A slot that is not active reads 0 in
+every bit, and this includes a retired slot whose flush-done event is still
+waiting. For example, an instance flush of instance 0x85 sparing id 0x123
+reads 0xD200_0B23 with all 512 rows still to cover, and a flush by id of id
+0x1AB reads 0x8200_01AB.
+
+5.4 Flush-Done Event
+--------------------
+
+Both kinds post event type 4 when their slot retires, in the EVENT packet of
+section 3.3. Its fields are listed below for each kind.
+
+====  ============================  ==============  ==========================  ====================
+Type  Posted when                   Instance        MAC                         Id
+====  ============================  ==============  ==========================  ====================
+4     A flush by id retired         0               0                           Flushed id
+4     An instance flush retired     Flushed         {46'b0, spare_none, 1'b1}   Spared id
+====  ============================  ==============  ==========================  ====================
+
+Bit 0 of the MAC tells the kinds apart, also for a flush of instance 0
+sparing id 0. For example, an instance flush of instance 0x85 sparing id
+0x123 with spare_none 0 sends CB 00 04 85 00 00 00 00 00 01 01 23. Bit 4 of
+EVENT_ENABLE enables the event for both kinds. A disabled event is discarded
+and not counted, and an enabled event that meets a full FIFO is dropped and
+counted in EVENT_LOST. The FLUSH_SLOT registers show the completion in
+either case.
+
+5.5 Lookup Against an Instance Flush
+------------------------------------
+
+Sections 5.5 to 5.13 add to section 4 the cases in which FLUSH_INSTANCE
+meets other requests on one entry or slot. Where the order is free, a
+testbench must accept either order, and the outcome is one of the orders,
+never a mixture. The entries that a flush takes are defined in the Block
+Specification, section 17.4.
+
+A FLUSH_INSTANCE is accepted at one edge, and its ok reply leaves the node
+after that edge. While the flush is active, a request accepted at or after
+that edge sees the taken entries masked at both of its lookups, and a
+request accepted before that edge sees neither masked. Every lookup accepted
+after the ok reply has left the node sees the taken entries masked, and for
+lookups accepted between the arrival of the command and its reply the order
+is free. Once the sweep has removed an entry, a lookup misses it in any
+case.
+
+Lookups of other instances, of the spared id and of static entries are
+never masked by an instance flush. This holds also when a slot takes a
+command, retires, or is freed and takes a new command between the request
+stage and the compares of a lookup (Block Specification, section 17.5). A
+retired flush stops masking at the edge at which it retires.
+
+5.6 Learn Against an Instance Flush
+-----------------------------------
+
+A frame of the flushed instance whose ingress id is not spared, or any frame
+of the instance when spare_none is 1, is not eligible to learn while the
+flush is active. A learn decided before the flush was accepted and written
+after it is dropped at its write slot and counted in LEARN_DROPPED, and a
+counted insert returns its decrement. After acceptance, therefore, no learn
+writes an entry that the flush takes. Whether a frame accepted between the
+arrival of the command and its reply learns is free.
+
+Frames on the spared id learn as usual. A host that moves from a taken id to
+the spared id is not moved in place, because its old entry reads as a miss
+and is not free. It is inserted into another free way and counted, and the
+sweep removes and decrements the old entry. Until then the key has two
+entries and only the new one can hit. If the sweep removes the old entry
+before the frame's source read, the insert can take the old entry's way.
+If the sweep removes it between the frame's source read and its write, the
+learn is dropped under section 4.2 and the next frame of the host learns it.
+
+A flush by id keeps its id ineligible on every instance until it retires,
+also when an active instance flush spares that id.
+
+5.7 Flush by Id and Instance Flush on One Entry
+-----------------------------------------------
+
+An entry taken by a flush by id and by an instance flush is masked while
+either is active. It is removed and decremented once, by the first row
+write-back that covers it for either flush. Each slot covers its own 512
+rows, retires on its own and posts its own flush-done event.
+
+5.8 Two Instance Flushes of One Instance
+----------------------------------------
+
+Two FLUSH_INSTANCE commands of one instance take two slots and act as their
+union. An entry is masked and removed when either flush takes it, and a
+frame is not eligible when either flush names its instance and id. Two
+flushes that spare different ids therefore remove every dynamic entry of the
+instance and stop every id of it from learning. A second FLUSH_INSTANCE with
+the same instance and spared id takes a second slot, as a repeated FLUSH does
+(section 4.7).
+
+5.9 Flush Commands Against Full Slots
+-------------------------------------
+
+FLUSH and FLUSH_INSTANCE take slots in the order in which the node carries
+them out, one at a time (section 4.8), and both take the free slot with the
+lowest index. A command of either kind that finds no free slot is answered
+busy and is not queued. A slot becomes free when its flush-done event has
+been offered to the event FIFO, so the order of a busy reply and a slot's
+retirement is free, and the FLUSH_SLOT registers show which slots are
+active.
+
+5.10 Raw Table Access During an Instance Flush
+----------------------------------------------
+
+A MAC_WRITE during an instance flush is stored as given, with the count
+corrections of the Block Specification, section 6. A written entry that the
+flush takes reads as a miss while the flush is active. The sweep removes it
+only if it has not yet covered the entry's row for that flush, so an entry
+written into a row that the flush has already covered stays after the flush
+retires and hits from then on. A MAC_WRITE that overwrites or clears an
+entry that the flush takes leaves the same entry and the same count whether
+the sweep reached the row before it or not.
+
+A MAC_READ returns the entry as stored, so a taken entry reads back as it is
+until the sweep removes it, and the order of a MAC_READ and the sweep's
+write-back of its row is free. An INST_READ returns a count that includes
+the taken entries not yet removed, and its order against the sweep's
+decrements is free (section 4.5).
+
+5.11 Flush-Done Event Order
+---------------------------
+
+The flush-done event follows the last row write-back of its flush, so every
+entry that the flush removes is removed before the event is posted. It
+follows the ok reply of its own command. Its order against other events and
+against replies of other commands is free (section 4.8).
+
+5.12 Core Reset
+---------------
+
+A core reset clears every flush slot with its kind, instance, spare_none and
+id, so an instance flush in progress is abandoned and posts no flush-done
+event. The initialisation that follows clears the table, so nothing is left
+for the flush to remove. A FLUSH_INSTANCE outstanding when the reset is
+asserted gets no reply, and one that arrives during the reset or the
+initialisation is answered busy. The first request after initialisation
+sees no slot active.
+
+5.13 Ring Reset
+---------------
+
+A ring reset leaves the slots, and an instance flush in progress goes on.
+Its masking, the eligibility of learns and the sweep are unchanged, and its
+flush-done event waits in the FIFO, or is dropped and counted in EVENT_LOST
+when the FIFO is full, and is sent once the node has resumed. A
+FLUSH_INSTANCE cut by the ring reset may or may not have been accepted and
+gets no reply. The controller reads FLUSH_SLOT0 to FLUSH_SLOT3, where an
+active slot of kind 1 with the instance and spared id shows that the flush
+was accepted. A flush that has already retired reads 0, and then its
+flush-done event, if enabled and not lost, shows the acceptance instead.

@@ -916,3 +916,209 @@ Core                     2,287.68 x 1,523.34 um
 
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, and the reason is given in the commit and the run record.
+
+==========================
+17. ECO 1: Instance Flush
+==========================
+
+17.1 Change
+-----------
+
+A VPLS MAC withdraw with an empty address list removes every address that
+one instance has learned, except those learned over the pseudowire that sent
+the withdraw. Release 1.0 can only flush by id, so the controller sends one
+FLUSH for each other id of the instance, four slots at a time and one sweep
+pass for each group of four. An instance with 20 pseudowires takes 5 passes,
+about 360 us at full load by section 14.2. ECO 1 adds the command
+FLUSH_INSTANCE, which does the same in one flush slot and one pass.
+
+Everything not described in this section is as in release 1.0. FLUSH is
+unchanged, the latency stays 7 cycles (section 3.2) and the ports are those
+of the GROUSE-MLE Interface Specification, section 1.1. The packet, the
+register bits, the event and the ordering rules of the change are given in
+its section 5.
+
+17.2 Command
+------------
+
+FLUSH_INSTANCE names an instance, an id and the flag spare_none. It removes
+the dynamic entries of the instance except those on the named id, which is
+called the spared id. With spare_none set it removes the entries on that id
+as well. The command joins the opcodes of section 9.1 as listed below.
+
+======  ===============  =========  ======  ==========================================
+Opcode  Name             Direction  Length  Purpose
+======  ===============  =========  ======  ==========================================
+13      FLUSH_INSTANCE   In         5       Start a flush of one instance
+======  ===============  =========  ======  ==========================================
+
+The reply follows FLUSH. Status ok is sent once a slot has taken the flush,
+before any row is swept. Busy is sent when no slot is free, and while the
+table is initialising, because FLUSH_INSTANCE is a table command. A length
+other than 5 gives bad command. A bad command is now an opcode other than 1
+to 10 and 13, or a length that does not match the opcode.
+
+17.3 Flush Slots
+----------------
+
+Both kinds of flush share the four slots of section 7.3, and a command of
+either kind takes the free slot with the lowest index. Each slot gains the
+fields below, which are loaded with the id when the slot accepts a command.
+
+============  =====  ==========================================================
+Field         Bits   Content
+============  =====  ==========================================================
+kind          1      0 for a flush by id, 1 for an instance flush
+instance      8      Instance of an instance flush
+spare_none    1      1 when an instance flush spares no id
+id            9      Flushed id of a flush by id, spared id of an instance flush
+============  =====  ==========================================================
+
+The life of a slot is that of the release. It joins the running pass or
+starts the sweep, retires after 512 rows counted from its own first row, and
+is free once its flush-done event has been offered to the event FIFO. A core
+reset clears every slot with its new fields, and a ring reset leaves them.
+
+The FLUSH_SLOT0 to FLUSH_SLOT3 registers show the new fields in bits that
+read 0 in release 1.0. The register bits of an active slot are listed below.
+An inactive slot reads 0 in every bit, as before.
+
+=======  =============================  =================================
+Bits     Flush by id (kind 0)           Instance flush (kind 1)
+=======  =============================  =================================
+31       Active, 1                      Active, 1
+30       0                              Kind, 1
+29       0                              spare_none
+28       0                              instance[7]
+27:26    0                              0
+25:16    Rows still to cover            Rows still to cover
+15:9     0                              instance[6:0]
+8:0      Flushed id                     Spared id
+=======  =============================  =================================
+
+17.4 Entries Taken
+------------------
+
+An instance flush takes an entry that is valid, dynamic and parity-good,
+whose instance field (entry bits 45:38, which are tag[45:38]) equals the
+slot's instance, and whose id differs from the spared id unless spare_none
+is 1. Static entries are never taken. Taken entries stay in the count of
+their instance until the sweep removes them (section 6). An entry taken by a
+flush by id and by an instance flush at once is removed once and decremented
+once. Two instance flushes of one instance take the union of their entries,
+so two flushes that spare different ids remove every dynamic entry of the
+instance.
+
+17.5 Masking
+------------
+
+A flush by id masks entries as in section 2.3, with the slot state at the
+compare. An instance flush masks through a snapshot taken at the request
+stage, which keeps a slot that changes during the lookup from masking a
+request of another instance. For a request accepted at edge E0, the
+following steps apply.
+
+* At E1 the request registers one bit per slot. The bit is set when the
+  slot, as registered at E0, is active, holds an instance flush and its
+  instance equals ``req_instance``.
+* The bits travel with the request to both compares, E3 for the
+  destination and E4 for the source. A slot that accepts a new command at
+  any edge after E1, up to the compare, clears its bit for that request.
+* At the compare, an entry is masked by slot s when the bit of s is set,
+  slot s is still active, the entry is valid, dynamic and parity-good, and
+  spare_none is 1 or the entry's id differs from the spared id.
+
+A masked entry reads as a miss and, being valid, is never free for an
+insert, so the forwarding and learning rules of sections 4 and 5 apply to it
+as to an entry masked by id. The mask compares the slot's instance with
+``req_instance`` rather than with the entry's instance field. The two are
+equal for any entry that could hit, because the tag holds the instance.
+
+An instance flush accepted at or before the edge that accepts a request
+therefore masks both lookups of the request, and one accepted later masks
+neither. Every request accepted after the ok reply has left the node is
+masked. A slot that was free at E0, or that retires and is taken by a new
+command before the compare, masks nothing for that request.
+
+17.6 Learning
+-------------
+
+The eligibility rule of section 5.1 gains a condition. A frame is not
+eligible when an active instance flush names the frame's instance
+(``lk_key[55:48]``) and spare_none is 1 or the frame's ingress id differs
+from the spared id. The learn unit checks it when the learn enters it, with
+the flush-by-id check, and a frame that fails it changes nothing and is not
+counted.
+
+At the write slot (section 5.3) a learn is also dropped when the flush slots
+as they stand after the write edge hold an active instance flush of the
+learn's instance whose spared id differs from the learn's id, or that has
+spare_none set. The drop counts in LEARN_DROPPED like the drop for a flush
+by id, and a counted insert returns its decrement. A flush by id keeps its id
+ineligible on every instance until it retires, even where an instance flush
+spares that id.
+
+Hosts behind the spared id relearn freely during the flush. A host that
+moves from a taken id to the spared id finds its old entry masked and not
+free, so it is inserted into another free way and counted, and the sweep
+removes the old entry (GROUSE-MLE Interface Specification, section 4.4).
+
+17.7 Sweep
+----------
+
+Rule 3 of section 7.2 applies to instance flushes as well. The entry rules
+become those below, and the first that applies is used.
+
+===  ==========================================================  ============================================
+No.  Entry                                                       Action
+===  ==========================================================  ============================================
+1    Parity-bad, valid or not                                    Cleared, entry parity event, no count update
+2    Static                                                      Unchanged
+3    Taken by an active flush of either kind whose coverage      Removed, count decremented, no event
+     includes this row (section 17.4)
+4    Valid, dynamic, aging pass covers the row, age 0            Removed, count decremented, age event
+5    Valid, dynamic, aging pass covers the row, age above 0      Age decremented
+===  ==========================================================  ============================================
+
+Aging therefore applies only to entries that no flush takes. The removals
+of one row are merged by instance into one decrement, as in the release. A
+row still removes at most 8 entries, so the bound of 71.2 us per pass in
+section 14.2 is unchanged.
+
+17.8 Flush-Done Event
+---------------------
+
+Both kinds post a flush-done event of type 4 when their slot retires. The
+fields of the 68-bit event word are listed below for each kind.
+
+==============  ========  ==========================  ==========
+Kind            Instance  MAC                         Id
+==============  ========  ==========================  ==========
+Flush by id     0         0                           Flushed id
+Instance flush  Instance  {46'b0, spare_none, 1'b1}   Spared id
+==============  ========  ==========================  ==========
+
+Bit 0 of the MAC marks an instance flush, so a flush of instance 0 sparing
+id 0 can be told from a flush by id of id 0. A flush-done event dropped at a
+full event FIFO counts in EVENT_LOST, and the slot registers still show
+that the flush has completed.
+
+17.9 Order and Resets
+---------------------
+
+Both kinds share the slots, and an entry under both is removed once. Learns
+are held back by the eligibility check and the write-slot drop of section
+17.6. A raw MAC_WRITE during an instance flush behaves as during a FLUSH. It
+stores what it is given, with the count corrections of section 6, and the
+sweep takes the written entry only if the flush takes it and its row is
+still to be covered. The event FIFO is unchanged, so a full FIFO drops
+events and counts them.
+
+A core reset clears the slots with their new fields, so a flush in progress
+is abandoned without a flush-done event, as for FLUSH. A FLUSH_INSTANCE
+outstanding when the core reset is asserted gets no reply. A ring reset
+leaves the slots and the flush goes on, its flush-done event waiting in the
+FIFO. A FLUSH_INSTANCE cut by a ring reset may or may not have been
+accepted and gets no reply, so the controller reads the FLUSH_SLOT registers
+to find out. The outcome of every ordering is given in the GROUSE-MLE
+Interface Specification, sections 5.5 to 5.13.
