@@ -1,0 +1,76 @@
+# ============================================================================
+# grouse_mle_eco1.toml  Sign-off configuration of ECO 1 (instance flush)
+# ============================================================================
+
+include = ["signoff/grouse_mle_eco1.limits.toml", "signoff/grouse_mle.crossings.toml"]
+design = "build/grouse_mle_eco1/src/design.json"
+patience = 4
+
+[files]
+synth = "build/grouse_mle_eco1/1_synth.v"
+odb   = "build/grouse_mle_eco1/6_final.odb"
+gds   = "build/grouse_mle_eco1/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/grouse_mle_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/grouse_mle_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports carry the request and result budgets in func, where the chains
+# are idle, and every port keeps them in shift.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 3.5]
+
+# ----------------------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
