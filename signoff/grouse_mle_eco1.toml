@@ -74,3 +74,23 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Frozen against release 1.0
+# ----------------------------------------------------------------------------
+# The ECO starts from release 1.0's final database. Its new registers take
+# clock leaves of their own, because the released leaves already drive the
+# fanout limit of 8, so the new flip-flops and their leaf buffers are the
+# only changes allowed in the clock tree.
+[frozen]
+start  = "build/grouse_mle/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = [
+    "u_background.u_sweep.flush_kind*",
+    "u_background.u_sweep.flush_instance*",
+    "u_background.u_sweep.flush_spare_none*",
+    "u_request.instance_snapshot*",
+    "u_request.compare_snapshot*",
+    "eco1_*_leaf",
+]
+reason = "the 48 flip-flops that ECO 1 adds (slot kind, instance and spare_none, request-stage snapshot) and the five leaf buffers that clock them"

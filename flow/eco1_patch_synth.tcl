@@ -1,0 +1,25 @@
+# ============================================================================
+# eco1_patch_synth.tcl  Yosys mapping of the ECO 1 patch logic
+# ============================================================================
+yosys -import
+
+set build_dir $::env(BUILD_DIR)
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+read_liberty -lib $cell_lib
+read_slang $::env(PATCH_SOURCE) --top eco1_patch
+synth -top eco1_patch -flatten -noabc
+yosys rename -wire
+
+# Area mapping: the patch is small, and timing is repaired on the routed block
+dfflibmap -liberty $cell_lib -dont_use sg13g2_dfrbp_2
+opt
+abc -liberty $cell_lib
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+splitnets -ports
+opt_clean -purge
+
+tee -o $build_dir/reports/eco1_patch_cells.txt stat -liberty $cell_lib
+write_json $build_dir/eco1_patch.json
+write_verilog -noattr $build_dir/eco1_patch.v
