@@ -94,3 +94,31 @@ except = [
     "eco1_*_leaf",
 ]
 reason = "the 48 flip-flops that ECO 1 adds (slot kind, instance and spare_none, request-stage snapshot) and the five leaf buffers that clock them"
+
+# ----------------------------------------------------------------------------
+# Goals of the ECO
+# ----------------------------------------------------------------------------
+# Set from a count of the patch on run 11's final database before the ECO
+# ran: 1,996 cells added (1,980 mapped cells of the patch, five leaf buffers,
+# inverters and copies at the taps), 3 buffers removed and 2,441 nets routed
+# again. The repair rounds are allowed what run 10's ECO stage took on the
+# released block: 8 cells added, 58 resized and 204 nets routed again.
+[[goal]]
+figure = "cells_added"
+max    = 2004
+
+[[goal]]
+figure = "cells_removed"
+max    = 3
+
+[[goal]]
+figure = "cells_resized"
+max    = 58
+
+[[goal]]
+figure = "cells_moved"
+max    = 58
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2645
