@@ -150,50 +150,49 @@ Its findings are E-1 to E-5, listed below with the same columns as above.
 Section numbers refer to the Block Specification. For E-2 to E-4 the last
 column names the check of the ECO run, whose record is run 12.
 
-+--------+----------+----------------------------------------------+--------------------------------------------+----------------+--------------------+
-| Case   | Severity | Failing case                                 | Fix, or reason for none                    | Status         | Covered by         |
-+========+==========+==============================================+============================================+================+====================+
-| E-1    | Serious  | After a core reset a free slot's instance    | The request stage takes a snapshot of the  | Fixed in the   | eco_request_stage  |
-|        |          | field is 0. A request for a host of instance | slots that hold an active instance flush   | specification  |                    |
-|        |          | 0 on id 5 took its request-stage instance    | of the request's instance and carries it   |                |                    |
-|        |          | match from that free slot, and a             | to both compares. A slot accepted or freed |                |                    |
-|        |          | FLUSH_INSTANCE of instance 7 sparing id 3    | since the snapshot masks nothing for that  |                |                    |
-|        |          | was accepted into the slot one cycle later.  | lookup (section 17.5).                     |                |                    |
-|        |          | The host's entry was masked while the learn  |                                            |                |                    |
-|        |          | unit saw no flush of instance 0, so the host |                                            |                |                    |
-|        |          | was inserted again, giving two copies and a  |                                            |                |                    |
-|        |          | count of 2. A retired slot reused between    |                                            |                |                    |
-|        |          | the request stage and the compare did the    |                                            |                |                    |
-|        |          | same.                                        |                                            |                |                    |
-+--------+----------+----------------------------------------------+--------------------------------------------+----------------+--------------------+
-| E-2    | Serious  | Copying fan-in cones from the reference      | A hand-written gate-level patch of the new | Open (run 12)  | Run 12 record      |
-|        |          | netlist into the released database replaces  | registers and their terms only, proved by  |                | (cells added,      |
-|        |          | repaired gates up to the release's worst     | equivalence with the reference netlist.    |                | removed and        |
-|        |          | path from u_scheduler.init_busy, and the     |                                            |                | resized, nets      |
-|        |          | patch grows to a few thousand cells.         |                                            |                | rerouted, against  |
-|        |          |                                              |                                            |                | the ECO's own      |
-|        |          |                                              |                                            |                | goals, and setup   |
-|        |          |                                              |                                            |                | of the init_busy   |
-|        |          |                                              |                                            |                | paths before and   |
-|        |          |                                              |                                            |                | after)             |
-+--------+----------+----------------------------------------------+--------------------------------------------+----------------+--------------------+
-| E-3    | Serious  | The new flip-flops fall out of scan.         | The new registers are scan flip-flops      | Open (run 12)  | Scan flush of      |
-|        |          |                                              | stitched into the chain that holds the     |                | every chain on the |
-|        |          |                                              | flush slots.                               |                | ECO database, with |
-|        |          |                                              |                                            |                | the new flops      |
-|        |          |                                              |                                            |                | counted            |
-+--------+----------+----------------------------------------------+--------------------------------------------+----------------+--------------------+
-| E-4    | Serious  | The clock tree cannot stay unchanged. Each   | The clock tree stays frozen in the         | Open (run 12)  | Frozen check of    |
-|        |          | slot's gate grows from 9 to 19 flops against | sign-off configuration of the ECO level,   |                | the ECO level, and |
-|        |          | the leaf fanout limit of 8, so new leaf      | with the new flops and leaf buffers listed |                | clock insertion on |
-|        |          | buffers are needed, and the gate names are   | as exceptions, each with its reason. A new |                | the ECO database   |
-|        |          | enumerated at synthesis.                     | flop joins a gate by the gate's enable     |                | (every flop, gate  |
-|        |          |                                              | function.                                  |                | and macro at most  |
-|        |          |                                              |                                            |                | 3.0 ns)            |
-+--------+----------+----------------------------------------------+--------------------------------------------+----------------+--------------------+
-| E-5    | Minor    | The flush-done event lost spare_none.        | The event carries spare_none in MAC bit 1  | Fixed in the   | eco_events         |
-|        |          |                                              | (section 17.8).                            | specification  |                    |
-+--------+----------+----------------------------------------------+--------------------------------------------+----------------+--------------------+
++--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
+| Case   | Severity | Failing case                                 | Fix, or reason for none                    | Status           | Covered by             |
++========+==========+==============================================+============================================+==================+========================+
+| E-1    | Serious  | After a core reset a free slot's instance    | The request stage takes a snapshot of the  | Fixed in the RTL | eco_request_stage      |
+|        |          | field is 0. A request for a host of instance | slots that hold an active instance flush   | patch. The reuse | (passes on the patched |
+|        |          | 0 on id 5 took its request-stage instance    | of the request's instance and carries it   | window was not   | RTL)                   |
+|        |          | match from that free slot, and a             | to both compares. A slot accepted or freed | reached from the |                        |
+|        |          | FLUSH_INSTANCE of instance 7 sparing id 3    | since the snapshot masks nothing for that  | ring (run 12     |                        |
+|        |          | was accepted into the slot one cycle later.  | lookup (section 17.5).                     | record).         |                        |
+|        |          | The host's entry was masked while the learn  |                                            |                  |                        |
+|        |          | unit saw no flush of instance 0, so the host |                                            |                  |                        |
+|        |          | was inserted again, giving two copies and a  |                                            |                  |                        |
+|        |          | count of 2. A retired slot reused between    |                                            |                  |                        |
+|        |          | the request stage and the compare did the    |                                            |                  |                        |
+|        |          | same.                                        |                                            |                  |                        |
++--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
+| E-2    | Serious  | Copying fan-in cones from the reference      | A hand-written gate-level patch of the new | Patch written,   | Run 12 record:         |
+|        |          | netlist into the released database replaces  | registers and their terms only, proved by  | 1,996 cells.     | equivalence passes on  |
+|        |          | repaired gates up to the release's worst     | equivalence with the reference netlist.    | Routing open     | the patched database;  |
+|        |          | path from u_scheduler.init_busy, and the     |                                            | (run 12).        | goals on cells and     |
+|        |          | patch grows to a few thousand cells.         |                                            |                  | nets; setup of the     |
+|        |          |                                              |                                            |                  | init_busy paths before |
+|        |          |                                              |                                            |                  | and after              |
++--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
+| E-3    | Serious  | The new flip-flops fall out of scan.         | The new registers are scan flip-flops      | Fixed in the     | Chain report of the    |
+|        |          |                                              | stitched into the chain that holds the     | patch stage.     | patch stage (5,066 of  |
+|        |          |                                              | flush slots.                               | Scan flush on    | 5,066 flops in chains, |
+|        |          |                                              |                                            | the ECO's final  | chain 1 from 649 to    |
+|        |          |                                              |                                            | database open    | 697) and the scan      |
+|        |          |                                              |                                            | (run 12).        | flush of every chain   |
++--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
+| E-4    | Serious  | The clock tree cannot stay unchanged. Each   | The clock tree stays frozen in the sign-   | Frozen check     | Frozen check of the    |
+|        |          | slot's gate grows from 9 to 19 flops against | off configuration of the ECO level, with   | passes on the    | ECO level, and clock   |
+|        |          | the leaf fanout limit of 8, so new leaf      | the new flops and leaf buffers listed as   | patched database | insertion on the ECO   |
+|        |          | buffers are needed, and the gate names are   | exceptions with their reason. In the       | with 53 listed   | database (every flop,  |
+|        |          | enumerated at synthesis.                     | released netlist the slot ids are not      | changes. Clock   | gate and macro at most |
+|        |          |                                              | gated, so the new flops take new leaf      | insertion open   | 3.0 ns)                |
+|        |          |                                              | buffers beside the leaves of the slot ids  | (run 12).        |                        |
+|        |          |                                              | and hold their value in logic.             |                  |                        |
++--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
+| E-5    | Minor    | The flush-done event lost spare_none.        | The event carries spare_none in MAC bit 1  | Fixed in the RTL | eco_events (passes on  |
+|        |          |                                              | (section 17.8).                            | patch.           | the patched RTL)       |
++--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
 
 The review also checked the points below and found them sound.
 

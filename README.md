@@ -16,44 +16,47 @@ The picture shows the routed block of run 10: the 2 x 2 way-slice block at
 the east edge, with a channel of 372 um between the banks of each row, and
 the port table and instance table in the west strip.
 
-**The block is signed off.** `make signoff` from a clean clone of commit
-a380bd0 gives SIGNOFF PASS at `grouse_mle` (30 checks pass; frozen, levels,
-faults and record not applicable) for run 10, and every project check in it
+**Release 1.0 is signed off.** `make signoff THREADS=8` on a clean clone of
+commit 8dd6426 with an empty `build/` gives SIGNOFF PASS at `grouse_mle`
+(run 11: 30 checks pass, record among them; lock, frozen, levels and faults
+not applicable) with every stage built afresh, and every project check in it
 passes: the scan flush of all 8 chains, the four-state reset check, the
 withdrawn-macro check, clock insertion, grid current and outline. The RTL
-is frozen from run 6 on (Block Specification, section 16).
+is frozen from run 6 on (Block Specification, section 16). ECO 1, the
+instance flush, is in progress and not signed off (see ECO 1 below).
 
 ## Targets and measured results
 
 Figures name the run that made them. Layout, bench, coverage and mutant
-figures come from the sign-off command in the release run (run 10: `make
-signoff` on a clean clone of commit a380bd0 with run 9's routed database,
-extracted parasitics, slow corner with maximum RC and fast corner with
-minimum RC, 5% OCV), unless the row says otherwise. The flow's own report on
+figures come from the sign-off command in run 11 (`make signoff` on a clean
+clone of commit 8dd6426 with an empty build folder, extracted parasitics,
+slow corner with maximum RC and fast corner with minimum RC, 5% OCV), unless
+the row says otherwise. Run 11 repeats every figure of the release run
+(run 10) exactly. The flow's own report on
 the final database gives the same setup figure and hold within 1 ps.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Lookup rate, workload | at least 35.7 Mpps | 42.02 Mpps | run 10, bench workload |
-| Lookup latency | at most 8 cycles | 7 cycles | run 10, bench workload |
-| Sweep pass at full load | at most 100 us | 60.72 us | run 10, bench workload |
-| Core clock, slow corner setup | 8.70 ns, WNS at least 0 | WNS +0.079 ns (u_scheduler.init_busy to u_way[1].u_bank1 A_DIN[21]); recovery +0.529 ns | run 10 |
-| Setup, typical and fast corners | WNS at least 0 | +2.679 ns typical, +3.409 ns fast | run 10 |
-| Hold, slow, typical and fast corners | WNS at least 0 | +0.220, +0.116 and +0.055 ns (both modes) | run 10 |
-| Shift mode, 40 ns | met | setup +13.035 ns slow, hold +0.055 ns fast | run 10 |
-| Slew, load and fanout | Liberty limits | no pin over (worst slew 0.521 ns against 0.595 ns on a macro pin) | run 10 |
-| Clock insertion delay | at most 3.0 ns | flops 1.143 to 2.162 ns, gates 0.845 to 1.739 ns, macros 1.699 to 1.857 ns (final database, extracted, `scripts/clock_insertion.tcl`) | run 10 |
-| Port registers against the mean clock | within 500 ps | 0.315 ns worst at the slow corner (sign-off clocks check); 0.087 ns (req_*) and 0.110 ns (res_*) by `scripts/clock_insertion.tcl` | run 10 |
-| Clock-pin slew, typical corner | at most 150 ps | 50.7 ps worst | run 10 |
-| Outline and utilisation | 3:2, 53% as placed | die 2,306.88 x 1,546.02 um, 53.2% as placed (55.5% routed) | runs 9 and 10 |
-| Standard cells as placed | about 31,000 | 29,504 placed (run 9), 32,911 routed (run 10) | runs 9 and 10 |
-| Static IR drop per rail | at most 2.5% | 0.083% VDD, 0.049% VSS at 14.44 mW | run 10 |
-| Signals on Metal1 to Metal5 | | Metal2 to Metal5, routing check passes | run 10 |
-| Antennas | none over the ratio | none | run 10 |
-| DRC, LVS | clean | DRC clean (kit deck, 590 rules, density not checked by the command); LVS clean | run 10 |
-| Withdrawn 1024x64 macro | absent | absent from the final netlist and the GDS (`scripts/check_withdrawn.py`) | run 10 |
-| RTL line and branch coverage | at least 90% | 99.49% and 99.54% | run 10 |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (30 of 30, 19 of 20) | run 10 |
+| Lookup rate, workload | at least 35.7 Mpps | 42.02 Mpps | runs 10 and 11, bench workload |
+| Lookup latency | at most 8 cycles | 7 cycles | runs 10 and 11, bench workload |
+| Sweep pass at full load | at most 100 us | 60.72 us | runs 10 and 11, bench workload |
+| Core clock, slow corner setup | 8.70 ns, WNS at least 0 | WNS +0.079 ns (u_scheduler.init_busy to u_way[1].u_bank1 A_DIN[21]); recovery +0.529 ns | runs 10 and 11 |
+| Setup, typical and fast corners | WNS at least 0 | +2.679 ns typical, +3.409 ns fast | runs 10 and 11 |
+| Hold, slow, typical and fast corners | WNS at least 0 | +0.220, +0.116 and +0.055 ns (both modes) | runs 10 and 11 |
+| Shift mode, 40 ns | met | setup +13.035 ns slow, hold +0.055 ns fast | runs 10 and 11 |
+| Slew, load and fanout | Liberty limits | no pin over (worst slew 0.521 ns against 0.595 ns on a macro pin) | runs 10 and 11 |
+| Clock insertion delay | at most 3.0 ns | flops 1.143 to 2.162 ns, gates 0.845 to 1.739 ns, macros 1.699 to 1.857 ns (final database, extracted, `scripts/clock_insertion.tcl`) | runs 10 and 11 |
+| Port registers against the mean clock | within 500 ps | 0.315 ns worst at the slow corner (sign-off clocks check); 0.087 ns (req_*) and 0.110 ns (res_*) by `scripts/clock_insertion.tcl` | runs 10 and 11 |
+| Clock-pin slew, typical corner | at most 150 ps | 50.7 ps worst | runs 10 and 11 |
+| Outline and utilisation | 3:2, 53% as placed | die 2,306.88 x 1,546.02 um, 53.2% as placed (55.5% routed) | runs 9, 10 and 11 |
+| Standard cells as placed | about 31,000 | 29,504 placed (run 9), 32,911 routed (run 10) | runs 9, 10 and 11 |
+| Static IR drop per rail | at most 2.5% | 0.083% VDD, 0.049% VSS at 14.44 mW | runs 10 and 11 |
+| Signals on Metal1 to Metal5 | | Metal2 to Metal5, routing check passes | runs 10 and 11 |
+| Antennas | none over the ratio | none | runs 10 and 11 |
+| DRC, LVS | clean | DRC clean (kit deck, 590 rules, density not checked by the command); LVS clean | runs 10 and 11 |
+| Withdrawn 1024x64 macro | absent | absent from the final netlist and the GDS (`scripts/check_withdrawn.py`) | runs 10 and 11 |
+| RTL line and branch coverage | at least 90% | 99.49% and 99.54% | runs 10 and 11 |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (30 of 30, 19 of 20) | runs 10 and 11 |
 
 ## Status
 
@@ -96,6 +99,32 @@ timing driven (RSZ-2008), mutant 105 survives and is argued equivalent,
 and the ECO stage's `GRT-0703` on trial A's second round was not traced
 (records 9 and 10). The integration notes are in `doc/integration.rst`.
 
+## ECO 1
+
+ECO 1 adds FLUSH_INSTANCE (opcode 13), which flushes every dynamic entry of
+one instance except those of a spared id in one slot and one sweep pass
+(Block Specification, section 17; Interface Specification, section 5).
+Release 1.0's sources stay as they are. The change is kept as patches in
+`eco/` (RTL, model and bench), which `make eco1-source` applies to a copy
+under `build/grouse_mle_eco1/src/`; synthesis of the copy is the reference
+netlist. The layout change is a gate-level patch (`eco/eco1_patch.sv` and
+its taps in `eco/eco1_taps.tcl`) that `flow/eco1_patch.tcl` applies to
+release 1.0's final database, with the level `grouse_mle_eco1` signed off
+by `signoff/grouse_mle_eco1.toml` (the same limits, a `[frozen]` table and
+goals of its own).
+
+**ECO 1 is not signed off.** Its first attempt is run 12, still open. Done
+so far, each in the run 12 record: the bench of the patched copy passes
+(16 of 16 runs; workload 41.73 Mpps, 7 cycles, 60.64 us), the patched copy
+synthesises to 25,253 cells with 48 new flip-flops, and on patched databases
+built from run 11's final database the equivalence check against the
+reference netlist passes and the frozen check passes with the 53 listed
+clock-tree changes. Open: the detailed route of the 2,441 nets that the
+patch changes had not converged in the trials (1,141 markers after 13
+iterations on the best one), so the ECO's final database, its timing,
+views and the level's sign-off run do not exist yet. `make signoff` still
+signs off release 1.0 alone, and `make signoff-eco1` is the ECO level's run.
+
 ## Building and testing
 
 The project needs these tools on the machine: `signoff` (the project's
@@ -106,7 +135,7 @@ are not part of the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model cases, `signoff --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through global placement with its checks, the checks' bad inputs, and `signoff --early` |
+| `make test` | The CI test: model cases, `signoff --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through global placement with its checks, the checks' bad inputs, `signoff --early`, and for ECO 1 the patched copy with `signoff --only lock,design,bench` at `grouse_mle_eco1` |
 | `make scan-shift`, `make check-sim-cases` | Scan flush of the placed netlist, and the bad inputs of both simulation checks |
 | `make synth` | Synthesis to `build/grouse_mle/1_synth.v` |
 | `make place reports` | The flow through detailed placement, and timing at both corners in both modes |
@@ -115,6 +144,8 @@ are not part of the repository.
 | `make views`, `make update-views` | Hand-off views: GDS, LEF abstract, Liberty for each corner, netlists with and without supplies, SPEF, SDC and pin map; the second copies the LEF and Liberty into `views/` |
 | `make signoff` | Every result from a clean checkout to GDS, the sign-off command and the project's own checks, with a summary in `build/grouse_mle/reports/signoff_summary.txt` |
 | `make check-signoff-cases` | Bad inputs of the grid current and outline checks |
+| `make eco1-source`, `make eco1-synth`, `make eco1-xprop`, `make test-eco1` | ECO 1: the patched copy, its reference synthesis to `build/grouse_mle_eco1/1_synth.v`, its four-state reset check and its bench |
+| `make eco1-patch`, `make eco1-layout`, `make eco1-views`, `make signoff-eco1` | ECO 1 on release 1.0's final database: the patch with its placement and routing, the repair rounds, final database and GDS, the views, and the ECO level's sign-off run with the project checks |
 | `python3 model/gen_cases.py --check` | Regenerates the bench's cases and compares them with `tests/cases/` |
 
 `build/` holds every result and can be a link to a cache folder. Each flow
@@ -128,6 +159,7 @@ changes.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Self-checking testbench (Verilator) |
 | `model/` | Reference model and case generator |
+| `eco/` | ECO 1: patches of the RTL, model and bench, and the gate-level patch with its taps |
 | `tests/cases/` | Generated bench cases and the checks' bad inputs |
 | `constraints/` | SDC for modes func and shift |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
@@ -135,3 +167,4 @@ changes.
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `doc/` | Block specification, interface specification, review table, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
+| `views/` | Committed LEF abstract and Liberty models of release 1.0 |
