@@ -107,7 +107,8 @@ Placement and routing trials
 ============================
 
 Every trial below starts from run 11's final database with the same patch
-and differs only in how the new cells are placed before legalisation.
+and differs only in how the new cells are placed before legalisation. No
+trial reached a final database.
 Times are with 3 or 4 threads beside other runs.
 
 =====  =================================================  ==============================================
@@ -124,7 +125,12 @@ F      Global placement, density 0.6                      Global route ended in 
 G      Global placement, density 0.45                     Global route ended; detailed route 35,249
                                                           markers at iteration 0, 3,251 at iteration 4,
                                                           stopped
-H      D, then F with two sites of padding a cell         Global route ended in about 8 min
+H      D, then F with two sites of padding a cell         Global route ended in about 8 min; detailed
+                                                          route 43,263 markers at iteration 0, stopped
+I      H, with the new cells fenced by the row of the     Incremental global route not ended after
+       entry registers that they read, the others into    16 min
+       the west strip
+J      H, with every new cell fenced into the west strip  ``GPL-0304`` (placement diverged)
 =====  =================================================  ==============================================
 
 Most new cells sit in the lower channel, where the learn unit, the sweep
@@ -136,8 +142,47 @@ and slot registers in the west strip. Run 10's ECO stage routed 200 nets
 again and reached 0 markers at iteration 8, and the router has to fit ten
 times as many nets here between wires that it keeps.
 
-H is the method of ``flow/eco1_patch.tcl`` as committed, and ``make
-eco1-layout`` was started on it in this attempt.
+H is the method of ``flow/eco1_patch.tcl`` as committed. ``make
+eco1-layout`` ran it (8 threads) and was stopped in the detailed route's
+first iteration after 43,263 markers at iteration 0, more than trial B's.
+Trial I follows the release's own finding that no signal crosses a bank
+north-south (run 6 record), but it made the global route slower, not
+faster. The release places the sweep's capture registers and write-back
+in the lower channel (``entry_id`` at x 858 to 1,019 um, y 321 to 480 um)
+and the learn queue in the west strip, so that each way's compares, the
+sweep rule and the learn checks pull the same new cells towards three
+different places. The next attempt starts from a congestion map of the
+changed nets' global routes, to find which mouths and layers overflow
+before the placement is changed again.
+
+Timing before repair
+====================
+
+No trial reached extracted parasitics. On the placement estimate (OpenSTA,
+slow corner, the flow's wire models), trial H's patched database before any
+repair reads as below, against release 1.0's final database read the same
+way.
+
+==============================================  ===========  ==============
+Setup slack, placement estimate, slow corner    Release 1.0  Trial H, patch
+==============================================  ===========  ==============
+Worst, clk group, ns                            +0.49        -5.53
+Worst from ``u_scheduler.init_busy``, ns        +0.69        -5.53
+Worst recovery, ns                              +0.81        -1.96
+==============================================  ===========  ==============
+
+The worst path runs from ``init_busy`` through the release's logic to the
+D net of ``flush_done_pending``, which the patch reads to find the slot
+whose flush-done event loads, at 5.39 ns, and then through four new cells
+into ``ev_sweep_data[64]``. Two of them, a ``nor3_1`` on 0.13 pF and an
+``o21ai_1`` on 0.23 pF, take 2.18 and 3.08 ns, because no repair has
+buffered the new nets yet. Reading an old D net puts the new logic behind
+the release's worst path, as review finding E-2 warned, so the next attempt
+takes that slot from registers where the reference netlist allows it. The
+recovery misses are on the reset pins of the 40 new slot registers, which
+the patch hangs on the reset net of ``flush_active[0]``, a leaf of the
+reset tree. The next attempt gives them a reset leaf of their own, as it
+does for their clock.
 
 Still open
 ==========
