@@ -33,6 +33,14 @@ Clock gates             109          110
 Area, um2               1,724,029    1,739,851
 ======================  ===========  ==========
 
+``signoff run signoff/grouse_mle_eco1.toml --only coverage,mutants`` on
+the copy gives line coverage 99.50% and branch coverage 99.56%, and catches
+29 of 30 mutants (96.7%, 3 others proved equivalent) and 18 of 20 control
+mutants (90%), against the release's bars of 90%, 85% and 70%. The
+survivors are 22 (``ids[slot] != id`` stuck at 0 in the learn unit's
+write-slot check of an instance flush), 91 (``head_counted`` never reset)
+and 105 (release 1.0's survivor, argued equivalent in the run 9 record).
+
 The 48 new flip-flops are ``flush_kind``, ``flush_instance`` and
 ``flush_spare_none`` of the four slots in ``u_background.u_sweep`` and the
 request-stage snapshot ``instance_snapshot`` and ``compare_snapshot`` in
