@@ -116,8 +116,8 @@ goals of its own).
 **ECO 1 is not signed off.** Its first attempt is run 12, still open. Done
 so far, each in the run 12 record: the bench of the patched copy passes
 (16 of 16 runs; workload 41.73 Mpps, 7 cycles, 60.64 us) with line and
-branch coverage of 99.50% and 99.56% and 29 of 30 and 18 of 20 mutants
-caught (survivors 22, 91 and 105, run 12 record), the patched copy
+branch coverage of 99.50% and 99.56% and 29 of 30 and 19 of 20 mutants
+caught (survivors 22 and 105, run 13 record), the patched copy
 synthesises to 25,253 cells with 48 new flip-flops, and on patched databases
 built from run 11's final database the equivalence check against the
 reference netlist passes and the frozen check passes with the 53 listed
