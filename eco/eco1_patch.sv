@@ -24,7 +24,8 @@ module eco1_patch (
     input  logic [3:0]       slot_clock,
     input  logic [3:0]       row_flush,
     input  logic [3:0]       done_pending,
-    input  logic [3:0]       done_pending_next,
+    input  logic [7:0]       event_pending,
+    input  logic             select_valid,
 
     // entries as captured, entry 2w+b is way w bank b
     input  logic [7:0]       entry_valid,
@@ -237,23 +238,32 @@ module eco1_patch (
   // ==========================================================================
   // Flush-done event
   // ==========================================================================
-  // event_data bits: [9:8] mac[1:0], [7:0] instance
-  logic [3:0] done_load;
+  // event_data bits: [9:8] mac[1:0], [7:0] instance. The release loads the
+  // flush-done event of the first pending slot when no entry event is pending
+  // or selected (the event FIFO is always ready), which this decides from
+  // registers alone.
+  logic       event_done_load;
+  logic [1:0] done_first;
   logic       done_instance_kind;
   logic       done_spare_none;
   logic [7:0] done_instance;
 
+  assign event_done_load = ~select_valid & (event_pending == 8'd0) & (done_pending != 4'd0);
+
   always_comb begin
+    done_first = 2'd3;
+    for (int slot = 2; slot >= 0; slot--) begin
+      if (done_pending[slot]) begin
+        done_first = 2'(slot);
+      end
+    end
     done_instance_kind = 1'b0;
     done_spare_none    = 1'b0;
     done_instance      = 8'd0;
-    for (int slot = 0; slot < 4; slot++) begin
-      done_load[slot] = done_pending[slot] & ~done_pending_next[slot];
-      if (done_load[slot]) begin
-        done_instance_kind = slot_kind[slot];
-        done_spare_none    = slot_spare_none[slot];
-        done_instance      = slot_instance[slot];
-      end
+    if (event_done_load) begin
+      done_instance_kind = slot_kind[done_first];
+      done_spare_none    = slot_spare_none[done_first];
+      done_instance      = slot_instance[done_first];
     end
   end
 

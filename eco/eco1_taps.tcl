@@ -65,7 +65,6 @@ for {set slot 0} {$slot < 4} {incr slot} {
     tap "slot_clock\[$slot\]" clock [reg $sweep.flush_id [expr {9 * $slot}]]
     tap "row_flush\[$slot\]" q [reg $sweep.row_flush $slot]
     tap "done_pending\[$slot\]" q [reg $sweep.flush_done_pending $slot]
-    tap "done_pending_next\[$slot\]" d_old [reg $sweep.flush_done_pending $slot]
 
     # The release's id compares see only id flushes
     tap "id_flush_active\[$slot\]" leaves [list q [reg $sweep.flush_active $slot]] \
@@ -103,6 +102,10 @@ for {set position 0} {$position < 8} {incr position} {
     tap "event_pending_d\[$position\]" d [reg $sweep.event_pending $position]
 }
 tap sweep_rd_done net sweep_rd_done
+for {set position 0} {$position < 8} {incr position} {
+    tap "event_pending\[$position\]" q [reg $sweep.event_pending $position]
+}
+tap select_valid q "$sweep.select_valid\$*"
 
 # ----------------------------------------------------------------------------
 # Flush-done event: ev_sweep_data[64:57] instance, [10:9] mac[1:0]

@@ -37,22 +37,34 @@ $(ECO1_BUILD)/eco1_cells.tcl: $(ECO1_BUILD)/eco1_patch.json scripts/eco_cells.py
 
 # ----------------------------------------------------------------------------
 # Patch on the released database, placement of the new cells and routing of
-# the nets that changed
+# the nets that changed, a stage each
 # ----------------------------------------------------------------------------
 $(ECO1_STAMPS)/patch: $(RELEASE_BUILD)/6_final.odb $(ECO1_BUILD)/eco1_cells.tcl eco/eco1_taps.tcl \
         flow/eco1_patch.tcl $(ECO1_BUILD)/1_synth.v flow/setup.tcl $(ECO1_BUILD)/macros.tcl FORCE
 	$(stamp)
 
-$(ECO1_BUILD)/5_patch_grt.odb: $(ECO1_STAMPS)/patch
+$(ECO1_BUILD)/5_patch_net.odb: $(ECO1_STAMPS)/patch
 	$(call run,ECO1_START=$(RELEASE_BUILD)/6_final.odb ECO1_CELLS=$(ECO1_BUILD)/eco1_cells.tcl \
 	    ECO1_TAPS=eco/eco1_taps.tcl ECO1_REFERENCE=$(ECO1_BUILD)/1_synth.v $(ECO1_ROAD) flow/eco1_patch.tcl,5_patch)
 	@cat $(ECO1_REPORTS)/eco1_patch.txt
 
-$(ECO1_STAMPS)/5_patch_route: $(ECO1_BUILD)/5_patch_grt.odb flow/eco.tcl flow/setup.tcl FORCE
+$(ECO1_STAMPS)/5_patch_place: $(RELEASE_BUILD)/6_final.odb $(ECO1_BUILD)/5_patch_net.odb flow/eco1_place.py FORCE
+	$(stamp)
+
+$(ECO1_BUILD)/5_patch_place.odb: $(ECO1_STAMPS)/5_patch_place
+	$(call run,env $(ECO1_ENV) ECO1_START=$(RELEASE_BUILD)/6_final.odb ECO1_NETLIST=$(ECO1_BUILD)/5_patch_net.odb \
+	    ECO1_PLACED=$@ ECO1_REPORT=$(ECO1_REPORTS)/eco1_place.txt openroad -python -no_init -exit flow/eco1_place.py,5_patch_place)
+	@cat $(ECO1_REPORTS)/eco1_place.txt
+
+$(ECO1_STAMPS)/5_patch_route: $(RELEASE_BUILD)/6_final.odb $(ECO1_BUILD)/5_patch_place.odb flow/eco1_route.py FORCE
 	$(stamp)
 
 $(ECO1_BUILD)/5_patch.odb: $(ECO1_STAMPS)/5_patch_route
-	$(call run,ECO_STEP=route ECO_INPUT=5_patch ECO_OUTPUT=5_patch $(ECO1_ROAD) flow/eco.tcl,5_patch_route)
+	$(call run,env $(ECO1_ENV) ECO1_START=$(RELEASE_BUILD)/6_final.odb ECO1_PLACED=$(ECO1_BUILD)/5_patch_place.odb \
+	    ECO1_ROUTED=$@ ECO1_REPORT=$(ECO1_REPORTS)/eco1_route.txt ECO1_DRC=$(ECO1_REPORTS)/5_patch_drc.rpt \
+	    ECO1_CONGESTION=$(ECO1_REPORTS)/5_patch_congestion.rpt \
+	    openroad -python -no_init -exit flow/eco1_route.py,5_patch_route)
+	@cat $(ECO1_REPORTS)/eco1_route.txt
 
 $(ECO1_BUILD)/5_patch_slow.spef: $(ECO1_BUILD)/5_patch.odb flow/eco.tcl
 	$(call run,ECO_STEP=extract ECO_INPUT=5_patch ECO_OUTPUT=5_patch $(ECO1_ROAD) flow/eco.tcl,5_patch_extract)

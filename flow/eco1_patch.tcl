@@ -469,16 +469,6 @@ foreach tap $taps {
 # ----------------------------------------------------------------------------
 # Cells and nets of the patch
 # ----------------------------------------------------------------------------
-# The global router's layers and adjustments of flow/route.tcl, as in the
-# release's ECO stage
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment TopMetal1 1.0
-set_global_routing_layer_adjustment Metal2 0.40
-set_global_routing_layer_adjustment Metal3 0.30
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.10
-global_route -start_incremental
-
 set nets_before {}
 foreach net [$block getNets] {
     set pins {}
@@ -488,6 +478,14 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [lsort $pins]
 }
 
+# Names of new nets and cells keep to letters, digits and underscores: a
+# literal bracket in a name that is not a bus index is written escaped to
+# the SPEF and then not found again (run 13: STA-1650 on the leaf buffers
+# and inverters, whose nets lost their parasitics)
+proc safe_name {text} {
+    return [regsub -all {[^A-Za-z0-9_]} $text _]
+}
+
 proc patch_net {name} {
     if {[dict exists $::port_net $name]} {
         return [dict get $::port_net $name]
@@ -495,6 +493,7 @@ proc patch_net {name} {
     if {![string match eco1_* $name]} {
         set name "eco1_$name"
     }
+    set name [safe_name $name]
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $::block $name]
@@ -543,8 +542,8 @@ foreach move $load_moves {
             continue
         }
         if {$inverted && $inverted_net eq ""} {
-            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] "eco1_${port}_inv"]
-            set inverted_net [odb::dbNet_create $block "eco1_${port}_n"]
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] [safe_name "eco1_${port}_inv"]]
+            set inverted_net [odb::dbNet_create $block [safe_name "eco1_${port}_n"]]
             [$inverter findITerm A] connect [patch_net $port]
             [$inverter findITerm Y] connect $inverted_net
             lappend new_insts $inverter
@@ -568,8 +567,8 @@ foreach group $leaf_groups {
     foreach leaf $leaves {
         lassign $leaf iterm inverted
         if {$inverted && $inverted_net eq ""} {
-            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] "eco1_${port}_inv"]
-            set inverted_net [odb::dbNet_create $block "eco1_${port}_n"]
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] [safe_name "eco1_${port}_inv"]]
+            set inverted_net [odb::dbNet_create $block [safe_name "eco1_${port}_n"]]
             [$inverter findITerm A] connect [patch_net $port]
             [$inverter findITerm Y] connect $inverted_net
             lappend new_insts $inverter
@@ -636,7 +635,7 @@ dict for {port reference} $clock_ports {
         set source [pin_net $leaf A]
         set leaf_master [$leaf getMaster]
     }
-    set buffer [odb::dbInst_create $block $leaf_master "eco1_${port}_leaf"]
+    set buffer [odb::dbInst_create $block $leaf_master [safe_name "eco1_${port}_leaf"]]
     [$buffer findITerm A] connect $source
     set clock_net [patch_net $port]
     $clock_net setSigType CLOCK
@@ -743,94 +742,9 @@ foreach inst [$block getInsts] {
 puts $report [format "%-28s %8d of %d flip-flops" "flip-flops in scan chains" $chained $all_flops]
 
 # ----------------------------------------------------------------------------
-# Placement of the new cells
+# Nets that change
 # ----------------------------------------------------------------------------
-# Each new cell goes to the weighted mean place of the cells on its nets,
-# found by repeated passes with the released cells fixed. A net of n pins
-# pulls with weight 1/(n-1), so that a broadcast such as a slot's id, which
-# reaches all four ways, does not draw the compares of one way out of its
-# channel.
-proc net_weight {net} {
-    set pins [llength [$net getITerms]]
-    return [expr {$pins > 1 ? 1.0 / ($pins - 1) : 0.0}]
-}
-
-set position [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
-        dict set position $inst [$inst getLocation]
-    }
-}
-for {set pass 0} {$pass < 30} {incr pass} {
-    set moved {}
-    foreach inst $new_insts {
-        set weight_sum 0.0
-        set x_sum 0.0
-        set y_sum 0.0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            set weight [net_weight $net]
-            foreach other [$net getITerms] {
-                set other_inst [$other getInst]
-                if {$other_inst ne $inst && [dict exists $position $other_inst]} {
-                    lassign [dict get $position $other_inst] x y
-                    set x_sum [expr {$x_sum + $weight * $x}]
-                    set y_sum [expr {$y_sum + $weight * $y}]
-                    set weight_sum [expr {$weight_sum + $weight}]
-                }
-            }
-        }
-        if {$weight_sum > 0} {
-            dict set moved $inst [list [expr {round($x_sum / $weight_sum)}] [expr {round($y_sum / $weight_sum)}]]
-        }
-    }
-    set position [dict merge $position $moved]
-}
-foreach inst $new_insts {
-    if {![dict exists $position $inst]} {
-        error "new cell [$inst getName] has no placed neighbour"
-    }
-    $inst setLocation {*}[dict get $position $inst]
-    $inst setPlacementStatus PLACED
-}
-
-# Every released cell is locked, so that only the new cells move
-set is_new [dict create]
-foreach inst $new_insts {
-    dict set is_new $inst 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-# The new cells are then spread by the global placer at the flow's density
-# with two sites of padding each, because their pins meet in the channels
-# that the release already routes densely. The mean places alone crowded the
-# lower channel, where the incremental global route had not ended after 25
-# minutes.
-set padded {}
-foreach inst $new_insts {
-    lappend padded {*}[get_cells [$inst getName]]
-}
-set_placement_padding -instances $padded -left 2 -right 2
-global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
-detailed_placement
-set_placement_padding -instances $padded -left 0 -right 0
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Nets to route again
-# ----------------------------------------------------------------------------
-set kept {}
+# Placement and routing follow in flow/eco1_place.py and flow/eco1_route.py
 set rerouted 0
 set signal_nets 0
 foreach net [$block getNets] {
@@ -843,28 +757,10 @@ foreach net [$block getNets] {
         lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
     }
     set name [$net getName]
-    set wire [$net getWire]
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [lsort $pins]} {
-        if {$wire ne "NULL"} {
-            $wire detach
-            lappend kept $net $wire
-        }
-        continue
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins]} {
+        incr rerouted
     }
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
 }
-global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-    -congestion_report_file $report_dir/eco1_patch_congestion.rpt
-foreach {net wire} $kept {
-    $wire attach $net
-}
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
 
 set flops 0
 foreach inst $new_insts {
@@ -876,8 +772,8 @@ puts $report [format "%-28s %8d" "cells added" [llength $new_insts]]
 puts $report [format "%-28s %8d" "flip-flops added" $flops]
 puts $report [format "%-28s %8d" "buffers removed" $removed_buffers]
 puts $report [format "%-28s %8d" "signal and clock nets" $signal_nets]
-puts $report [format "%-28s %8d" "nets to route again" $rerouted]
+puts $report [format "%-28s %8d" "nets changed" $rerouted]
 close $report
 puts [read [open $report_dir/eco1_patch.txt]]
 
-write_db $build_dir/5_patch_grt.odb
+write_db $build_dir/5_patch_net.odb

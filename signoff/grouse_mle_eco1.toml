@@ -92,20 +92,25 @@ except = [
     "u_request.instance_snapshot*",
     "u_request.compare_snapshot*",
     "eco1_*_leaf",
+    "eco1_clock_trunk_*",
 ]
-reason = "the 48 flip-flops that ECO 1 adds (slot kind, instance and spare_none, request-stage snapshot) and the five leaf buffers that clock them"
+reason = "the 48 flip-flops that ECO 1 adds (slot kind, instance and spare_none, request-stage snapshot), the six leaf buffers that clock them at a fanout of 8 at most, and the trunk buffer that drives the five slot leaves, because the slots' clock source would otherwise drive nine"
 
 # ----------------------------------------------------------------------------
 # Goals of the ECO
 # ----------------------------------------------------------------------------
-# Set from a count of the patch on run 11's final database before the ECO
-# ran: 1,996 cells added (1,980 mapped cells of the patch, five leaf buffers,
-# inverters and copies at the taps), 3 buffers removed and 2,441 nets routed
-# again. The repair rounds are allowed what run 10's ECO stage took on the
-# released block: 8 cells added, 58 resized and 204 nets routed again.
+# Set from a count of the patch on run 11's final database before the ECO's
+# layout ran (run 13): 2,384 cells added (2,000 mapped cells of the patch,
+# 366 buffers of the fanout trees, six leaf buffers, a clock trunk buffer
+# and inverters and copies at the taps), 3 buffers removed and 2,834 nets
+# routed again. The repair rounds are allowed what run 10's ECO stage took
+# on the released block: 8 cells added, 58 resized and 204 nets routed
+# again. Run 12's goals (2,004 cells added, 2,645 nets) were counted from the
+# first version of the patch, which left 229 nets over the fanout limit of 8
+# for the repair rounds to buffer; run 13's patch buffers them itself.
 [[goal]]
 figure = "cells_added"
-max    = 2004
+max    = 2392
 
 [[goal]]
 figure = "cells_removed"
@@ -121,4 +126,4 @@ max    = 58
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2645
+max    = 3038
