@@ -148,7 +148,7 @@ The change of ECO 1, the instance flush of the GROUSE-MLE Block
 Specification, section 17, was reviewed as a change on top of release 1.0.
 Its findings are E-1 to E-5, listed below with the same columns as above.
 Section numbers refer to the Block Specification. For E-2 to E-4 the last
-column names the check of the ECO run, whose record is run 12.
+column names the check of the ECO runs, whose records are runs 12 and 13.
 
 +--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
 | Case   | Severity | Failing case                                 | Fix, or reason for none                    | Status           | Covered by             |
@@ -166,13 +166,13 @@ column names the check of the ECO run, whose record is run 12.
 |        |          | the request stage and the compare did the    |                                            |                  |                        |
 |        |          | same.                                        |                                            |                  |                        |
 +--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
-| E-2    | Serious  | Copying fan-in cones from the reference      | A hand-written gate-level patch of the new | Patch written,   | Run 12 record:         |
-|        |          | netlist into the released database replaces  | registers and their terms only, proved by  | 1,996 cells.     | equivalence passes on  |
-|        |          | repaired gates up to the release's worst     | equivalence with the reference netlist.    | Routing open     | the patched database;  |
-|        |          | path from u_scheduler.init_busy, and the     |                                            | (run 12).        | goals on cells and     |
-|        |          | patch grows to a few thousand cells.         |                                            |                  | nets; setup of the     |
-|        |          |                                              |                                            |                  | init_busy paths before |
-|        |          |                                              |                                            |                  | and after              |
+| E-2    | Serious  | Copying fan-in cones from the reference      | A hand-written gate-level patch of the new | Patch v2: 2,384  | Run 12 and 13 records: |
+|        |          | netlist into the released database replaces  | registers and their terms only, proved by  | cells (run 13).  | equivalence passes on  |
+|        |          | repaired gates up to the release's worst     | equivalence with the reference netlist.    | Routed with held | the patched database;  |
+|        |          | path from u_scheduler.init_busy, and the     |                                            | wires; setup     | goals on cells and     |
+|        |          | patch grows to a few thousand cells.         |                                            | -3.50 ns from    | nets; setup of the     |
+|        |          |                                              |                                            | init_busy before | init_busy paths before |
+|        |          |                                              |                                            | repair. Open.    | and after              |
 +--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
 | E-3    | Serious  | The new flip-flops fall out of scan.         | The new registers are scan flip-flops      | Fixed in the     | Chain report of the    |
 |        |          |                                              | stitched into the chain that holds the     | patch stage.     | patch stage (5,066 of  |
