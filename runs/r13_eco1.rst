@@ -193,7 +193,14 @@ Findings for the next attempt
   microns from the learn unit in the west strip and from the configuration
   sequence. The held wires then add detours: the changed nets' global
   route needs 1.64 m of wire, against 0.61 m in trial 1 with the held wires
-unseen.
+  unseen.
+- ``scripts/eco1_cell_homes.py`` on ``5_patch_place.odb`` shows it: 366
+  new cells feed only the learn unit, whose flip-flops lie around x 284,
+  y 975 um (medians), but they were placed around x 594, y 359 um; 59 feed
+  only the configuration sequence (its flip-flops around x 703, y 1,153 um)
+  and sit around x 593, y 726 um. The 690 cells that feed only the sweep
+  and the 553 that feed the sweep and the ways are where they belong, in
+  the lower channel (medians of the same probe run).
 - The next attempt places the patch by function: each group of new cells
   near the released registers that it feeds (learn checks at the learn
   queue, request-stage snapshot at the request stage, lookup masks at each
