@@ -48,19 +48,35 @@ $(ECO1_BUILD)/5_patch_net.odb: $(ECO1_STAMPS)/patch
 	    ECO1_TAPS=eco/eco1_taps.tcl ECO1_REFERENCE=$(ECO1_BUILD)/1_synth.v $(ECO1_ROAD) flow/eco1_patch.tcl,5_patch)
 	@cat $(ECO1_REPORTS)/eco1_patch.txt
 
-$(ECO1_STAMPS)/5_patch_place: $(RELEASE_BUILD)/6_final.odb $(ECO1_BUILD)/5_patch_net.odb flow/eco1_place.py FORCE
+# The release's extracted wires time the nets that keep their pins
+ECO1_START_SPEFS := ECO1_START_SPEF=$(RELEASE_BUILD)/6_final_slow.spef \
+                    ECO1_START_SPEF_SLOW=$(RELEASE_BUILD)/6_final_slow.spef
+
+$(ECO1_STAMPS)/5_patch_place: $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/6_final_slow.spef \
+        $(ECO1_BUILD)/5_patch_net.odb flow/eco1_place.py flow/eco1_common.py $(SDC_FUNC) $(SETUP) FORCE
 	$(stamp)
 
 $(ECO1_BUILD)/5_patch_place.odb: $(ECO1_STAMPS)/5_patch_place
-	$(call run,env $(ECO1_ENV) ECO1_START=$(RELEASE_BUILD)/6_final.odb ECO1_NETLIST=$(ECO1_BUILD)/5_patch_net.odb \
-	    ECO1_PLACED=$@ ECO1_REPORT=$(ECO1_REPORTS)/eco1_place.txt openroad -python -no_init -exit flow/eco1_place.py,5_patch_place)
+	$(call run,env $(ECO1_ENV) ECO1_START=$(RELEASE_BUILD)/6_final.odb $(ECO1_START_SPEFS) \
+	    ECO1_NETLIST=$(ECO1_BUILD)/5_patch_net.odb ECO1_PLACED=$@ ECO1_REPORT=$(ECO1_REPORTS)/eco1_place.txt \
+	    openroad -python -no_init -exit flow/eco1_place.py,5_patch_place)
 	@cat $(ECO1_REPORTS)/eco1_place.txt
 
-$(ECO1_STAMPS)/5_patch_route: $(RELEASE_BUILD)/6_final.odb $(ECO1_BUILD)/5_patch_place.odb flow/eco1_route.py FORCE
+$(ECO1_STAMPS)/5_patch_size: $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/6_final_slow.spef \
+        $(ECO1_BUILD)/5_patch_place.odb flow/eco1_size.py flow/eco1_common.py $(SDC_FUNC) $(SETUP) FORCE
+	$(stamp)
+
+$(ECO1_BUILD)/5_patch_size.odb: $(ECO1_STAMPS)/5_patch_size
+	$(call run,env $(ECO1_ENV) ECO1_START=$(RELEASE_BUILD)/6_final.odb $(ECO1_START_SPEFS) \
+	    ECO1_PLACED=$(ECO1_BUILD)/5_patch_place.odb ECO1_SIZED=$@ ECO1_REPORT=$(ECO1_REPORTS)/eco1_size.txt \
+	    openroad -python -no_init -exit flow/eco1_size.py,5_patch_size)
+	@cat $(ECO1_REPORTS)/eco1_size.txt
+
+$(ECO1_STAMPS)/5_patch_route: $(RELEASE_BUILD)/6_final.odb $(ECO1_BUILD)/5_patch_size.odb flow/eco1_route.py FORCE
 	$(stamp)
 
 $(ECO1_BUILD)/5_patch.odb: $(ECO1_STAMPS)/5_patch_route
-	$(call run,env $(ECO1_ENV) ECO1_START=$(RELEASE_BUILD)/6_final.odb ECO1_PLACED=$(ECO1_BUILD)/5_patch_place.odb \
+	$(call run,env $(ECO1_ENV) ECO1_START=$(RELEASE_BUILD)/6_final.odb ECO1_PLACED=$(ECO1_BUILD)/5_patch_size.odb \
 	    ECO1_ROUTED=$@ ECO1_REPORT=$(ECO1_REPORTS)/eco1_route.txt ECO1_DRC=$(ECO1_REPORTS)/5_patch_drc.rpt \
 	    ECO1_CONGESTION=$(ECO1_REPORTS)/5_patch_congestion.rpt \
 	    openroad -python -no_init -exit flow/eco1_route.py,5_patch_route)

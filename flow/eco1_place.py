@@ -1,5 +1,5 @@
 # ============================================================================
-# eco1_place.py  Fanout trees and placement of ECO 1's new cells
+# eco1_place.py  Fanout trees and timing-driven placement of ECO 1's new cells
 # ============================================================================
 # Run by openroad -python on the patched netlist of flow/eco1_patch.tcl.
 #
@@ -9,61 +9,55 @@
 #    flip-flops of one clock source share its new leaves, at most 8 a leaf,
 #    on a trunk buffer where the source would pass the limit.
 # 2. The new flip-flops are anchored at the released flip-flops of their
-#    clock source, and the other new cells go to the global placer (released
-#    cells locked), with the routing cells that kept wires already crowd
-#    closed to it.
-# 3. A legaliser puts each new cell on free sites near its global place
-#    where every used pin has an open Metal2 track over the whole row (as
-#    many open tracks as pins) and its routing cell has room for the pins.
-#    On run 12 a third of the new cells' pins lay under released Metal2
-#    wires, and the detailed router could only reach them by ripping those
-#    wires up.
+#    clock source.
+# 3. The other new cells are placed by timing, each near the released
+#    registers that it serves. OpenSTA times the patched netlist at the slow
+#    corner on the release's extracted wires, with the changed nets as bare
+#    pins, which gives each new cell its delay and each released pin at the
+#    patch's edge its arrival or required time. A wire model (WIRE_DELAY ns
+#    per mm of Manhattan distance, as for a buffered wire) then times every
+#    path through the patch at the cells' current places, and each cell moves
+#    to the mean of its neighbours with the edges weighted by how far they
+#    miss. Run 13 placed by wire length alone, which put 366 cells that feed
+#    only the learn unit about 930 um from it, and setup missed by 26 ns.
+# 4. A legaliser puts each new cell, the most critical first, on free sites
+#    near its place where every used pin has an open Metal2 track over the
+#    whole row (as many open tracks as pins) and its routing cell has room
+#    for the pins.
 #
-# Environment: ECO1_START (release database), ECO1_NETLIST (patched netlist,
-# written by flow/eco1_patch.tcl), ECO1_PLACED (output), ECO1_REPORT.
+# Environment: ECO1_START (release database), ECO1_START_SPEF (its slow
+# SPEF), ECO1_NETLIST (patched netlist, written by flow/eco1_patch.tcl),
+# ECO1_PLACED (output), ECO1_REPORT, SDC_FUNC, FLOW_DIR.
 import math
 import os
+import sys
 
 import numpy as np
 import odb
-from openroad import Design, Tech
+from openroad import Design, Tech, Timing
 
-FANOUT_LIMIT = 8
-USAGE_LIMIT = 0.40
-PIN_SHARE = 0.25
+sys.path.insert(0, os.environ["FLOW_DIR"])
+from eco1_common import (FANOUT_LIMIT, Legaliser, centre, changed_nets, filter_spef, is_diode,  # noqa: E402
+                         is_filler, is_supply, load, net_loads, pin_key, pin_times, release_pins)
+
 BUFFER = "sg13g2_buf_2"
 PASSES = 30
-
-
-def load(path):
-    db = odb.dbDatabase.create()
-    odb.read_db(db, path)
-    return db
-
-
-def is_diode(inst):
-    return inst.getMaster().getName().startswith("sg13g2_antenna")
-
-
-def is_filler(inst):
-    return inst.getMaster().getName().startswith("sg13g2_fill")
-
-
-def net_loads(net):
-    return [it for it in net.getITerms()
-            if it.isInputSignal() and not is_diode(it.getInst())]
-
-
-def pin_key(it):
-    return (it.getInst().getName(), it.getMTerm().getName())
-
+# Timing-driven placement: delay of a buffered wire, and edge weights that
+# grow with the square of the miss, from 1 at SLACK_MARGIN to 1 + WEIGHT at
+# SLACK_MARGIN - SLACK_SCALE and beyond
+WIRE_DELAY = 0.6
+SLACK_MARGIN = 1.0
+SLACK_SCALE = 2.0
+WEIGHT = 30.0
+TIMING_PASSES = 60
+REFINE_PASSES = 3
 
 report_lines = []
 
 
 def say(text):
     report_lines.append(text)
-    print(text)
+    print(text, flush=True)
 
 
 openroad_tech = Tech()
@@ -99,11 +93,6 @@ is_new = set(inst.getName() for inst in new_insts)
 # ----------------------------------------------------------------------------
 # Targets: weighted mean of the neighbours, released cells fixed
 # ----------------------------------------------------------------------------
-def centre(inst):
-    box = inst.getBBox()
-    return ((box.xMin() + box.xMax()) / 2.0, (box.yMin() + box.yMax()) / 2.0)
-
-
 position = {}
 for inst in block.getInsts():
     if inst.getName() not in is_new and inst.getPlacementStatus() not in ("NONE", "UNPLACED"):
@@ -290,7 +279,10 @@ for net in over:
 
 # Clock nets: the new leaves of one source share its flip-flops out, at most
 # 8 to a leaf, and where the source would pass the limit they hang on a new
-# trunk buffer of the source's driver cell
+# trunk buffer of the source's driver cell. The trunk takes its clock from
+# the net that drives the source's driver, one level up the tree, so that
+# trunk and leaf together stand for the source's driver and leaf. On the
+# source itself they added two buffer stages below the released leaves.
 sources = {}
 for net in block.getNets():
     if net.getSigType() != "CLOCK":
@@ -336,14 +328,17 @@ for name in sorted(sources):
         for leaf in leaves:
             leaf.findITerm("A").disconnect()
             leaf.findITerm("A").connect(out)
-        trunk.findITerm("A").connect(source)
+        parent = source_driver.findITerm("A").getNet()
+        if parent is None or parent.getSigType() != "CLOCK" or len(net_loads(parent)) + 1 > FANOUT_LIMIT:
+            raise SystemExit(f"no room for a trunk above {name}")
+        trunk.findITerm("A").connect(parent)
         trunk.findITerm("X").connect(out)
         xs = [position[leaf.getName()][0] for leaf in leaves]
         ys = [position[leaf.getName()][1] for leaf in leaves]
         position[trunk.getName()] = (sum(xs) / len(xs), sum(ys) / len(ys))
         new_insts.append(trunk)
         is_new.add(trunk.getName())
-        say(f"  {'trunk on ' + name:<26s} {len(leaves):8d} leaves")
+        say(f"  {'trunk on ' + parent.getName():<26s} {len(leaves):8d} leaves")
     if len(net_loads(source)) > FANOUT_LIMIT:
         raise SystemExit(f"clock source {name} over the limit")
 
@@ -357,356 +352,309 @@ left = [net.getName() for net in block.getNets()
 if left:
     raise SystemExit(f"nets still over the fanout limit: {left[:10]}")
 
-# Targets again, with the tree buffers in place
+# Places again, with the tree buffers in place
 mean_places(new_insts, PASSES)
+clocking = set(inst.getName() for inst in new_insts
+               if inst.getName().endswith("_leaf") or inst.getName().startswith("eco1_clock_trunk"))
+for name in sorted(clocking):
+    inst = block.findInst(name)
+    sinks = [position[load.getInst().getName()] for load in net_loads(inst.findITerm("X").getNet())]
+    position[name] = (sum(x for x, _ in sinks) / len(sinks), sum(y for _, y in sinks) / len(sinks))
 
 # ----------------------------------------------------------------------------
-# Nets that change: their wires go, and they do not block the new cells
+# Nets that change
 # ----------------------------------------------------------------------------
-changed = set()
+changed = changed_nets(block, old_pins)
+say(f"{'nets that change':<28s} {len(changed):8d}")
+
+# ----------------------------------------------------------------------------
+# Timing of the patched netlist with the changed nets as bare pins
+# ----------------------------------------------------------------------------
+# The release's SPEF times every net that kept its pins; a net without
+# parasitics counts only its pins' load
+dbu = block.getDataBase().getTech().getDbUnitsPerMicron()
+spef = os.environ["ECO1_PLACED"] + ".held.spef"
+kept, dropped = filter_spef(os.environ["ECO1_START_SPEF"], spef, changed)
+say(f"{'nets timed on release wires':<28s} {kept:8d}")
+design.evalTclString(f"""
+source $::env(FLOW_DIR)/setup.tcl
+read_corner_libraries slow
+read_constraints $::env(SDC_FUNC) 1
+unset_case_analysis [get_ports {{scan_en test_mode}}]
+read_spef {spef}
+""")
+os.remove(spef)
+timing = Timing(design)
+
+movable = [inst for inst in new_insts if inst.getName() not in anchor and inst.getName() not in clocking]
+is_movable = set(inst.getName() for inst in movable)
+
+# Edges of the changed nets that touch a movable cell: (driver, load, net),
+# where a driver or load is ('inst', name) or ('port', name)
+port_place = {}
+for bterm in block.getBTerms():
+    box = bterm.getBBox()
+    port_place[bterm.getName()] = ((box.xMin() + box.xMax()) / 2.0, (box.yMin() + box.yMax()) / 2.0)
+
+
+def place_of(node):
+    kind, name = node
+    return port_place[name] if kind == "port" else position[name]
+
+
+arrival0 = {}
+required0 = {}
+edges = []
 for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND"):
+    if is_supply(net) or net.getSigType() == "CLOCK" or net.getName() not in changed:
         continue
-    pins = frozenset(pin_key(it) for it in net.getITerms())
-    if old_pins.get(net.getName()) != pins:
-        changed.add(net.getName())
-
-# ----------------------------------------------------------------------------
-# Metal2 tracks covered by kept wires, row by row
-# ----------------------------------------------------------------------------
-metal2 = tech.findLayer("Metal2")
-pitch = metal2.getPitch()
-grid = block.findTrackGrid(metal2)
-offset = grid.getGridX()[0] % pitch
-half_width = metal2.getWidth() // 2
-spacing = metal2.getSpacing()
-
-rows = sorted(block.getRows(), key=lambda row: (row.getOrigin()[1], row.getOrigin()[0]))
-site_width = rows[0].getSite().getWidth()
-row_height = rows[0].getSite().getHeight()
-if site_width != pitch:
-    raise SystemExit(f"site width {site_width} differs from the Metal2 pitch {pitch}")
-die = block.getDieArea()
-columns = (die.xMax() - offset) // pitch + 2
-row_ys = sorted(set(row.getOrigin()[1] for row in rows))
-row_index = {y: index for index, y in enumerate(row_ys)}
-# Metal2 blocked anywhere over a row. On run 13's fourth trial a check over
-# the middle of the row only (0.4 um kept free at each edge) still left 508
-# shorts on Metal2 between new pins' wires and kept wires beside them.
-blocked = np.zeros((len(row_ys), columns), dtype=bool)
-margin = 0
-
-
-def block_metal2(x0, y0, x1, y1):
-    c0 = max(0, -(-(x0 - half_width - spacing - offset) // pitch))
-    c1 = min(columns - 1, (x1 + half_width + spacing - offset) // pitch)
-    if c1 < c0:
-        return
-    r0 = np.searchsorted(row_ys, y0 - row_height + margin, side="right")
-    r1 = np.searchsorted(row_ys, y1 - margin, side="left")
-    for r in range(max(0, r0), min(len(row_ys), r1)):
-        ry = row_ys[r]
-        if y0 < ry + row_height - margin and y1 > ry + margin:
-            blocked[r, c0:c1 + 1] = True
-
-
-def shape_boxes(shape):
-    if shape.isVia():
-        via = shape.getTechVia() or shape.getVia()
-        vx, vy = shape.getViaXY()
-        for box in via.getBoxes():
-            layer = box.getTechLayer()
-            if layer is not None:
-                yield layer, vx + box.xMin(), vy + box.yMin(), vx + box.xMax(), vy + box.yMax()
-    else:
-        yield shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
-
-
-# Metal2 and Metal3 tracks that kept wires use, per global-routing cell
-GCELL = 7200
-metal3 = tech.findLayer("Metal3")
-gcell_x = die.xMax() // GCELL + 1
-gcell_y = die.yMax() // GCELL + 1
-used_tracks = np.zeros((gcell_y, gcell_x))
-gcell_tracks = GCELL / metal2.getPitch() + GCELL / metal3.getPitch()
-
-
-def add_usage(layer, x0, y0, x1, y1):
-    if layer == metal2:
-        gx = ((x0 + x1) // 2) // GCELL
-        for gy in range(y0 // GCELL, y1 // GCELL + 1):
-            length = min(y1, (gy + 1) * GCELL) - max(y0, gy * GCELL)
-            if length > 0:
-                used_tracks[gy, gx] += length / GCELL
-    elif layer == metal3:
-        gy = ((y0 + y1) // 2) // GCELL
-        for gx in range(x0 // GCELL, x1 // GCELL + 1):
-            length = min(x1, (gx + 1) * GCELL) - max(x0, gx * GCELL)
-            if length > 0:
-                used_tracks[gy, gx] += length / GCELL
-
-
-kept_nets = 0
-for net in block.getNets():
-    wire = net.getWire()
-    if wire is not None and net.getName() not in changed:
-        kept_nets += 1
-        path_itr = odb.dbWirePathItr()
-        path_itr.begin(wire)
-        path = odb.dbWirePath()
-        path_shape = odb.dbWirePathShape()
-        while path_itr.getNextPath(path):
-            while path_itr.getNextShape(path_shape):
-                for layer, x0, y0, x1, y1 in shape_boxes(path_shape.shape):
-                    if layer == metal2:
-                        block_metal2(x0, y0, x1, y1)
-                if not path_shape.shape.isVia():
-                    add_usage(*next(shape_boxes(path_shape.shape)))
-    if net.isSpecial():
-        for swire in net.getSWires():
-            for box in swire.getWires():
-                if box.isVia():
-                    via = box.getTechVia() or box.getBlockVia()
-                    vx, vy = box.getViaXY()
-                    for part in via.getBoxes():
-                        if part.getTechLayer() == metal2:
-                            block_metal2(vx + part.xMin(), vy + part.yMin(), vx + part.xMax(), vy + part.yMax())
-                elif box.getTechLayer() == metal2:
-                    block_metal2(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-say(f"{'kept wires read':<28s} {kept_nets:8d}")
-usage = used_tracks / gcell_tracks
-crowded = usage > USAGE_LIMIT
-# Pins of new cells that a cell takes, from its free tracks
-pin_budget = np.floor(PIN_SHARE * gcell_tracks * np.clip(1.0 - usage, 0.0, 1.0))
-say(f"{'crowded routing cells':<28s} {int(crowded.sum()):8d}")
-
-# ----------------------------------------------------------------------------
-# Global placement of the new cells, every released cell locked
-# ----------------------------------------------------------------------------
-# The weighted means fall over the SRAMs between the channels, so the global
-# placer spreads the new cells into the free room of the channels at the
-# flow's density, from the means. Its places are the targets of the
-# legalisation below. Routing cells where the kept wires already use more
-# than USAGE_LIMIT of the Metal2 and Metal3 tracks are blocked to it: on run
-# 13's first trial the global route overflowed (1,081) where the new cells
-# had packed into such cells.
-status = {}
-for inst in block.getInsts():
-    if inst.getName() in is_new:
-        x, y = position[inst.getName()]
-        inst.setLocation(int(x - inst.getMaster().getWidth() / 2), int(y - inst.getMaster().getHeight() / 2))
-        inst.setPlacementStatus("LOCKED" if inst.getName() in anchor else "PLACED")
-    else:
-        status[inst.getName()] = inst.getPlacementStatus()
-        if status[inst.getName()] == "PLACED":
-            inst.setPlacementStatus("LOCKED")
-blockages = []
-for gy in range(gcell_y):
-    gx = 0
-    while gx < gcell_x:
-        if crowded[gy, gx]:
-            end = gx
-            while end + 1 < gcell_x and crowded[gy, end + 1]:
-                end += 1
-            blockages.append(odb.dbBlockage_create(block, gx * GCELL, gy * GCELL,
-                                                   min(die.xMax(), (end + 1) * GCELL),
-                                                   min(die.yMax(), (gy + 1) * GCELL)))
-            gx = end + 1
-        else:
-            gx += 1
-design.evalTclString(f"set_thread_count {os.environ['THREADS']}")
-design.evalTclString(f"global_placement -skip_initial_place -density {os.environ['PLACE_DENSITY']}")
-for blockage in blockages:
-    odb.dbBlockage_destroy(blockage)
-for inst in block.getInsts():
-    if inst.getName() in status:
-        inst.setPlacementStatus(status[inst.getName()])
-    elif inst.getName() in anchor:
-        inst.setPlacementStatus("PLACED")
-    else:
-        position[inst.getName()] = centre(inst)
-
-
-# ----------------------------------------------------------------------------
-# Free sites
-# ----------------------------------------------------------------------------
-sites = die.xMax() // site_width + 2
-free = np.zeros((len(row_ys), sites), dtype=bool)
-row_orient = {}
-for row in rows:
-    x0, y0 = row.getOrigin()
-    r = row_index[y0]
-    s0 = x0 // site_width
-    free[r, s0:s0 + row.getSiteCount()] = True
-    row_orient[r] = row.getOrient()
-
-
-def occupy(x0, y0, x1, y1, value=False):
-    r0 = np.searchsorted(row_ys, y0 - row_height, side="right")
-    r1 = np.searchsorted(row_ys, y1, side="left")
-    s0 = max(0, x0 // site_width)
-    s1 = min(sites, -(-x1 // site_width))
-    for r in range(max(0, r0), min(len(row_ys), r1)):
-        ry = row_ys[r]
-        if y0 < ry + row_height and y1 > ry:
-            free[r, s0:s1] = value
-
-
-for inst in block.getInsts():
-    if inst.getName() in is_new or inst.getPlacementStatus() in ("NONE", "UNPLACED"):
+    driver = None
+    for it in net.getITerms():
+        if it.isOutputSignal():
+            driver = ("inst", it.getInst().getName())
+            arrival0[driver] = pin_times(timing, it)[0]
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            driver = ("port", bterm.getName())
+    if driver is None:
         continue
-    box = inst.getBBox()
-    occupy(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-for blockage in block.getBlockages():
-    box = blockage.getBBox()
-    occupy(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-
-# ----------------------------------------------------------------------------
-# Pin columns of each master, as site offsets
-# ----------------------------------------------------------------------------
-pin_columns = {}
-
-
-def master_pins(master):
-    if master.getName() in pin_columns:
-        return pin_columns[master.getName()]
-    pins = []
-    for mterm in master.getMTerms():
-        if mterm.getSigType() in ("POWER", "GROUND"):
+    for it in net_loads(net):
+        load_node = ("inst", it.getInst().getName())
+        if driver[1] not in is_movable and load_node[1] not in is_movable:
             continue
-        x0 = min(box.xMin() for mpin in mterm.getMPins() for box in mpin.getGeometry())
-        x1 = max(box.xMax() for mpin in mterm.getMPins() for box in mpin.getGeometry())
-        # tracks at offset + c * pitch over [x + x0, x + x1], with x = s * pitch
-        c0 = -(-(x0 - offset) // pitch)
-        c1 = (x1 - offset) // pitch
-        pins.append((mterm.getName(), list(range(c0, c1 + 1))))
-    pin_columns[master.getName()] = pins
-    return pins
-
-
-def used_pins(inst):
-    names = set()
-    for it in inst.getITerms():
-        net = it.getNet()
-        if net is not None and net.getSigType() not in ("POWER", "GROUND"):
-            names.add(it.getMTerm().getName())
-    return names
-
-
-# ----------------------------------------------------------------------------
-# Legalisation: nearest free place where every used pin reaches Metal2
-# ----------------------------------------------------------------------------
-pins_used = np.zeros_like(pin_budget)
-
-
-def feasible(r, width, pins):
-    # a run of `width` free sites starting at s
-    run = np.convolve(free[r].astype(np.int32), np.ones(width, dtype=np.int32), mode="full")[width - 1:]
-    ok = run[:sites] == width
-
-    def open_column(c):
-        shifted = np.ones(sites, dtype=bool)
-        if c >= 0:
-            shifted[:sites - c] = blocked[r, c:c + sites - c] if c < columns else True
+        arrival, required = pin_times(timing, it)
+        if driver[0] == "port":
+            arrival0[driver] = arrival
+        if load_node[1] in is_movable:
+            arrival0[("in", it.getInst().getName(), it.getMTerm().getName())] = arrival
         else:
-            shifted[-c:] = blocked[r, :sites + c]
-        return ~shifted
+            required0[("in", it.getInst().getName(), it.getMTerm().getName())] = required
+        edges.append((driver, load_node, ("in", it.getInst().getName(), it.getMTerm().getName())))
+say(f"{'timed edges':<28s} {len(edges):8d}")
 
-    for _, cols in pins:
-        reach = np.zeros(sites, dtype=bool)
-        for c in cols:
-            reach |= open_column(c)
-        ok &= reach
-    # and as many open columns over the pins as there are pins, so that two
-    # pins need not share one column
-    union = sorted(set(c for _, cols in pins for c in cols))
-    if union:
-        count = np.zeros(sites, dtype=np.int32)
-        for c in union:
-            count += open_column(c)
-        ok &= count >= min(len(pins), len(union))
-    # routing room: no crowded cell, and pins within the cell's budget
-    gy = min(gcell_y - 1, (row_ys[r] + row_height // 2) // GCELL)
-    gx = np.minimum(gcell_x - 1, (np.arange(sites) * site_width + width * site_width // 2) // GCELL)
-    ok &= ~crowded[gy, gx]
-    ok &= (pin_budget[gy, gx] - pins_used[gy, gx]) >= len(pins)
-    return ok
+# Each movable cell's delay: its output's arrival less its latest input's
+cell_delay = {}
+for inst in movable:
+    out = [it for it in inst.getITerms() if it.isOutputSignal()]
+    ins = [arrival0.get(("in", inst.getName(), it.getMTerm().getName())) for it in inst.getITerms()
+           if it.isInputSignal()]
+    ins = [a for a in ins if a is not None]
+    out_arrival = arrival0.get(("inst", inst.getName()))
+    if out_arrival is not None and ins:
+        cell_delay[inst.getName()] = max(0.03, out_arrival - max(ins))
+    else:
+        cell_delay[inst.getName()] = 0.1
+untimed_inputs = sum(1 for key, value in arrival0.items() if value is None)
+say(f"{'untimed pins at the patch':<28s} {untimed_inputs:8d}")
+
+# Topological order of the movable cells
+fanin = {name: [] for name in is_movable}
+fanout = {name: [] for name in is_movable}
+for edge in edges:
+    driver, load_node, _ = edge
+    if load_node[1] in is_movable:
+        fanin[load_node[1]].append(edge)
+    if driver[0] == "inst" and driver[1] in is_movable:
+        fanout[driver[1]].append(edge)
+pending = {name: sum(1 for d, _, _ in fanin[name] if d[0] == "inst" and d[1] in is_movable) for name in is_movable}
+order = [name for name in sorted(is_movable) if pending[name] == 0]
+for name in order:
+    for _, load_node, _ in fanout[name]:
+        if load_node[1] in is_movable:
+            pending[load_node[1]] -= 1
+            if pending[load_node[1]] == 0:
+                order.append(load_node[1])
+if len(order) != len(is_movable):
+    raise SystemExit("the patch's new cells form a loop")
 
 
-def legal_place(inst, target):
-    master = inst.getMaster()
-    width = master.getWidth() // site_width
-    used = used_pins(inst)
-    pins = [(name, cols) for name, cols in master_pins(master) if name in used]
-    tx, ty = target
-    tx -= master.getWidth() / 2.0
-    ty -= master.getHeight() / 2.0
-    order = sorted(range(len(row_ys)), key=lambda r: abs(row_ys[r] - ty))
-    best = None
-    for r in order:
-        dy = abs(row_ys[r] - ty)
-        if best is not None and dy >= best[0]:
-            break
-        ok = feasible(r, width, pins)
-        candidates = np.nonzero(ok)[0]
-        if candidates.size == 0:
+def distance(a, b):
+    return (abs(a[0] - b[0]) + abs(a[1] - b[1])) / dbu
+
+
+def model_timing():
+    """Arrival, required and edge slack (ns) with wires at the current places."""
+    arrival = {}
+    for name in order:
+        here = position[name]
+        worst = None
+        for driver, _, _ in fanin[name]:
+            source = arrival.get(driver[1]) if driver[0] == "inst" and driver[1] in is_movable \
+                else arrival0.get(driver)
+            if source is None:
+                continue
+            value = source + WIRE_DELAY * distance(place_of(driver), here) / 1000.0
+            worst = value if worst is None else max(worst, value)
+        arrival[name] = None if worst is None else worst + cell_delay[name]
+    required = {}
+    for name in reversed(order):
+        here = position[name]
+        worst = None
+        for _, load_node, pin in fanout[name]:
+            target = required.get(load_node[1]) if load_node[1] in is_movable else required0.get(pin)
+            if target is None:
+                continue
+            if load_node[1] in is_movable:
+                target -= cell_delay[load_node[1]]
+            value = target - WIRE_DELAY * distance(here, place_of(load_node)) / 1000.0
+            worst = value if worst is None else min(worst, value)
+        required[name] = worst
+    slack = {}
+    for edge in edges:
+        driver, load_node, pin = edge
+        source = arrival.get(driver[1]) if driver[0] == "inst" and driver[1] in is_movable else arrival0.get(driver)
+        if load_node[1] in is_movable:
+            target = required.get(load_node[1])
+            if target is not None:
+                target -= cell_delay[load_node[1]]
+        else:
+            target = required0.get(pin)
+        if source is None or target is None:
             continue
-        dx = np.abs(candidates * site_width - tx)
-        k = int(np.argmin(dx))
-        cost = dx[k] + dy
-        if best is None or cost < best[0]:
-            best = (cost, r, int(candidates[k]))
-    if best is None:
-        raise SystemExit(f"no legal place for {inst.getName()}")
-    _, r, s = best
-    x = s * site_width
-    y = row_ys[r]
-    inst.setOrient(row_orient[r])
-    inst.setLocation(x, y)
-    inst.setPlacementStatus("PLACED")
-    free[r, s:s + width] = False
-    pins_used[min(gcell_y - 1, (y + row_height // 2) // GCELL),
-              min(gcell_x - 1, (x + width * site_width // 2) // GCELL)] += len(pins)
-    return best[0]
+        slack[edge] = target - source - WIRE_DELAY * distance(place_of(driver), place_of(load_node)) / 1000.0
+    return slack
 
 
+def summary(slack, label):
+    ends = [value for (driver, load_node, pin), value in slack.items() if load_node[1] not in is_movable]
+    worst = min(ends) if ends else float("nan")
+    negative = [value for value in ends if value < 0]
+    say(f"{'model WNS ' + label + ' ns':<28s} {worst:8.3f}")
+    say(f"{'model TNS ' + label + ' ns':<28s} {sum(negative):8.1f}")
+    say(f"{'model failing ends ' + label:<28s} {len(negative):8d}")
+
+
+summary(model_timing(), "at means")
+for _ in range(TIMING_PASSES):
+    slack = model_timing()
+    weight = {edge: 1.0 + WEIGHT * min(1.0, max(0.0, (SLACK_MARGIN - value) / SLACK_SCALE)) ** 2
+              for edge, value in slack.items()}
+    moved = {}
+    for name in is_movable:
+        wx = wy = ws = 0.0
+        for edge in fanin[name]:
+            w = weight.get(edge, 1.0)
+            x, y = place_of(edge[0])
+            wx += w * x
+            wy += w * y
+            ws += w
+        for edge in fanout[name]:
+            w = weight.get(edge, 1.0)
+            x, y = place_of(edge[1])
+            wx += w * x
+            wy += w * y
+            ws += w
+        if ws > 0:
+            moved[name] = (wx / ws, wy / ws)
+    position.update(moved)
+slack = model_timing()
+summary(slack, "timing places")
+
+# ----------------------------------------------------------------------------
+# Legalisation, the most critical cells first
+# ----------------------------------------------------------------------------
 targets = {inst.getName(): position[inst.getName()] for inst in new_insts}
-# Flip-flops first at their anchors, then their leaves at the flip-flops'
-# centre, then the rest with the most pins first
+legaliser = Legaliser(block, changed, is_new, say)
+cell_slack = {}
+for (driver, load_node, _), value in slack.items():
+    for node in (driver, load_node):
+        if node[1] in is_movable:
+            cell_slack[node[1]] = min(cell_slack.get(node[1], value), value)
 flops = sorted((inst for inst in new_insts if inst.getName() in anchor), key=lambda inst: inst.getName())
-leaves = sorted((inst for inst in new_insts if inst.getName().endswith("_leaf")), key=lambda inst: inst.getName())
-rest = sorted((inst for inst in new_insts if inst.getName() not in anchor and not inst.getName().endswith("_leaf")),
-              key=lambda inst: (-len(used_pins(inst)), inst.getName()))
+# leaves before trunks, since a trunk goes to its leaves' centre
+leaves = sorted((inst for inst in new_insts if inst.getName() in clocking),
+                key=lambda inst: (inst.getName().startswith("eco1_clock_trunk"), inst.getName()))
+rest = sorted(movable, key=lambda inst: (cell_slack.get(inst.getName(), 1e9),
+                                         -len(Legaliser.used_pins(inst)), inst.getName()))
+# Flip-flops and clock cells first. Then, so that a chain of cells stays a
+# chain when its places are taken, the next cell is always the one most tied
+# to cells already placed (by the timing weights), and it goes to the mean of
+# its placed neighbours and the places of the others. On the first trial of
+# run 14 each cell went to the free site nearest its own place, 145 um off on
+# average, and the paths zigzagged (a 14-cell path into write_drop_wanted
+# spread over 530 um).
+slack = model_timing()
+weight = {edge: 1.0 + WEIGHT * min(1.0, max(0.0, (SLACK_MARGIN - value) / SLACK_SCALE)) ** 2
+          for edge, value in slack.items()}
+placed = set()
 moves = []
-clocking = set(inst.getName() for inst in leaves) | set(
-    inst.getName() for inst in rest if inst.getName().startswith("eco1_clock_trunk"))
-for inst in flops + leaves + rest:
+for inst in flops + leaves:
     if inst.getName() in clocking:
         sinks = [centre(load.getInst()) for load in net_loads(inst.findITerm("X").getNet())]
         position[inst.getName()] = (sum(x for x, _ in sinks) / len(sinks), sum(y for _, y in sinks) / len(sinks))
-    moves.append(legal_place(inst, position[inst.getName()]))
+    moves.append(legaliser.place(inst, position[inst.getName()]))
     position[inst.getName()] = centre(inst)
-order = flops + leaves + rest
-moves = np.array(moves) / 1000.0
-say(f"{'cells placed':<28s} {len(order):8d}")
+    placed.add(inst.getName())
+
+
+def neighbours(name):
+    for edge in fanin[name]:
+        yield edge[0], weight.get(edge, 1.0)
+    for edge in fanout[name]:
+        yield edge[1], weight.get(edge, 1.0)
+
+
+def is_settled(node):
+    return node[0] == "port" or node[1] not in is_movable or node[1] in placed
+
+
+def settled_target(name, settled_only):
+    wx = wy = ws = 0.0
+    for node, w in neighbours(name):
+        if settled_only and not is_settled(node):
+            continue
+        x, y = place_of(node)
+        wx += w * x
+        wy += w * y
+        ws += w
+    return (wx / ws, wy / ws) if ws > 0 else position[name]
+
+
+tie = {name: sum(w for _, w in neighbours(name)) for name in is_movable}
+held_weight = {name: sum(w for node, w in neighbours(name) if is_settled(node)) for name in is_movable}
+waiting = set(is_movable)
+rank = {inst.getName(): index for index, inst in enumerate(rest)}
+while waiting:
+    name = max(waiting, key=lambda n: (held_weight[n] / tie[n] if tie[n] else 0.0, -rank[n]))
+    waiting.discard(name)
+    inst = block.findInst(name)
+    # placed neighbours at their places, the others where the timing put them
+    if held_weight[name] == 0:
+        target = settled_target(name, False)
+    else:
+        target = settled_target(name, True)
+    moves.append(legaliser.place(inst, target))
+    position[name] = centre(inst)
+    placed.add(name)
+    for node, w in neighbours(name):
+        if node[0] == "inst" and node[1] in waiting:
+            held_weight[node[1]] += w
+legal_moves = np.array(moves) / dbu
+summary(model_timing(), "first legal")
+
+# Refinement: each cell again, to the mean of its neighbours' legal places
+for _ in range(REFINE_PASSES):
+    for inst in rest:
+        legaliser.remove(inst)
+        legaliser.place(inst, settled_target(inst.getName(), False))
+        position[inst.getName()] = centre(inst)
+    summary(model_timing(), "refined")
+moves = [0.0]
+for inst in new_insts:
+    tx, ty = targets[inst.getName()]
+    x, y = centre(inst)
+    moves.append(abs(x - tx) + abs(y - ty))
+moves = np.array(moves) / dbu
+say(f"{'cells placed':<28s} {len(moves):8d}")
 say(f"{'mean move from target um':<28s} {moves.mean():8.1f}")
 say(f"{'largest move from target um':<28s} {moves.max():8.1f}")
+summary(model_timing(), "legal")
 
-# Check: every used pin of a new cell has a free Metal2 track
-unreached = 0
-for inst in new_insts:
-    x, y = inst.getLocation()
-    r = row_index[y]
-    s = x // site_width
-    used = used_pins(inst)
-    for name, cols in master_pins(inst.getMaster()):
-        if name in used and all(blocked[r, s + c] for c in cols):
-            unreached += 1
+unreached = legaliser.unreached_pins(new_insts)
 say(f"{'pins under kept Metal2':<28s} {unreached:8d}")
 if unreached:
     raise SystemExit("a new cell's pin lies under kept Metal2")
 
-say(f"{'nets that change':<28s} {len(changed):8d}")
 with open(os.environ["ECO1_REPORT"] + ".targets", "w") as dump:
     for name in sorted(targets):
         dump.write(f"{name} {targets[name][0]:.0f} {targets[name][1]:.0f}\n")
