@@ -4,6 +4,13 @@
 // Inputs are nets of the released database (register outputs, old register
 // inputs and named nets) and outputs replace register inputs or compare
 // inputs there. eco/eco1_taps.tcl binds each port.
+//
+// The release's old register inputs and the nets sweep_rd_done, write_fire
+// and flush_active's next state arrive late in the cycle. They meet the
+// patch only in eco1_patch_late, which synthesis keeps as a module of its
+// own, so that each passes one or two gates of the patch. Mapped as one
+// cone, the next state of flush_active went through ten cells of the patch
+// on its way to u_learn.write_drop_wanted (run 14's placement trials).
 
 module eco1_patch (
     input  logic             core_rst_n,
@@ -38,7 +45,7 @@ module eco1_patch (
     // lookup pipeline
     input  logic             clk,
     input  logic [7:0]       request_instance,
-    input  logic [2:0]       lookup_stage,
+    input  logic [3:0]       lookup_stage,
     input  logic [3:0]       compare_valid,
     input  logic [3:0]       compare_bank,
 
@@ -46,6 +53,9 @@ module eco1_patch (
     input  logic             lk_valid,
     input  logic [7:0]       lk_instance,
     input  logic [8:0]       lk_id,
+    input  logic [7:0]       lk_instance_e2,
+    input  logic [8:0]       lk_id_e2,
+    input  logic             learn_clock,
     input  logic [7:0]       head_instance,
     input  logic [8:0]       head_id,
     input  logic [7:0]       write_instance,
@@ -131,6 +141,7 @@ module eco1_patch (
   logic [3:0][7:0]  instance_next;
   logic [3:0]       spare_none_next;
   logic [3:0][8:0]  id_next;
+  logic [3:0]       load_spared;
 
   // the first free slot takes the command
   always_comb begin
@@ -159,14 +170,15 @@ module eco1_patch (
       end
     end
 
-    assign slot_id_d[slot]       = (slot_accept[slot] & cmd_instance_kind) ? cmd_spared_id : slot_id_d_old[slot];
+    assign load_spared[slot]     = slot_accept[slot] & cmd_instance_kind;
     assign kind_next[slot]       = slot_accept[slot] ? cmd_instance_kind : slot_kind[slot];
     assign instance_next[slot]   = slot_accept[slot] ? cmd_instance : slot_instance[slot];
     assign spare_none_next[slot] = slot_accept[slot] ? cmd_instance_spare_none : slot_spare_none[slot];
-    assign id_next[slot]         = slot_accept[slot] ? slot_id_d[slot] : slot_id[slot];
+    // Where an id flush is accepted, kind_next is 0 and the id is not
+    // compared, so the instance compares take the spared id there
+    assign id_next[slot]         = slot_accept[slot] ? cmd_spared_id : slot_id[slot];
 
     assign id_flush_active[slot]      = slot_active[slot] & ~slot_kind[slot];
-    assign id_flush_active_next[slot] = slot_active_next[slot] & ~kind_next[slot];
     assign id_flush_row[slot]         = row_flush[slot] & ~slot_kind[slot];
   end
 
@@ -218,22 +230,20 @@ module eco1_patch (
   end
 
   // a hit needs valid and good parity already
+  logic [3:0] way_mask;
+
   for (genvar way = 0; way < 4; way++) begin : g_way
     logic bank_masked;
 
     assign bank_masked    = compare_bank[way] ? lookup_masked[2 * way + 1] & ~entry_static[2 * way + 1]
                                               : lookup_masked[2 * way] & ~entry_static[2 * way];
-    assign way_hit_d[way] = way_hit_d_old[way] & ~(compare_valid[way] & bank_masked);
+    assign way_mask[way]  = compare_valid[way] & bank_masked;
   end
 
   // sweep rule 3, after the parity rule
-  logic [7:0] removed;
+  logic [7:0] sweep_hit;
 
-  assign removed         = {8{sweep_rd_done}} & entry_valid & ~entry_static & ~entry_parity_bad & sweep_taken;
-  assign wb_en_d         = wb_en_d_old | removed;
-  assign wb_clear_d      = wb_clear_d_old | removed;
-  assign decrement_d     = decrement_d_old | removed;
-  assign event_pending_d = event_pending_d_old & ~removed;
+  assign sweep_hit = entry_valid & ~entry_static & sweep_taken;
 
   // ==========================================================================
   // Flush-done event
@@ -267,7 +277,9 @@ module eco1_patch (
     end
   end
 
-  assign event_data_d = event_data_d_old | {done_spare_none, done_instance_kind, done_instance};
+  logic [9:0] event_bits;
+
+  assign event_bits = {done_spare_none, done_instance_kind, done_instance};
 
   // ==========================================================================
   // Learning
@@ -291,27 +303,52 @@ module eco1_patch (
     return hit;
   endfunction
 
-  assign lk_valid_eligible = lk_valid & ~instance_flushed(slot_active, slot_kind, slot_instance, slot_spare_none,
-                                                          slot_id, lk_instance, lk_id);
+  // The record's instance check is a register, loaded every cycle from the
+  // next state of the slots and of the request's E4 copy (lk_instance and
+  // lk_id load from E2 when lookup_stage[3] is set)
+  logic       lk_instance_flushed;
+  logic       lk_flushed_next;
+  logic [3:0] lk_next_hit;
+  logic [7:0] lk_instance_next;
+  logic [8:0] lk_id_next;
+
+  assign lk_instance_next = lookup_stage[3] ? lk_instance_e2 : lk_instance;
+  assign lk_id_next       = lookup_stage[3] ? lk_id_e2 : lk_id;
+  for (genvar slot = 0; slot < 4; slot++) begin : g_lk_hit
+    assign lk_next_hit[slot] = kind_next[slot] & (instance_next[slot] == lk_instance_next)
+                             & (spare_none_next[slot] | (id_next[slot] != lk_id_next));
+  end
+
+  always_ff @(posedge learn_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lk_instance_flushed <= 1'b0;
+    end else begin
+      lk_instance_flushed <= lk_flushed_next;
+    end
+  end
+
+  assign lk_valid_eligible = lk_valid & ~lk_instance_flushed;
 
   localparam logic [1:0] KIND_INSERT = 2'd2;
 
-  logic head_move;
-  logic head_flushed;
-  logic write_flushed;
-  logic write_drop;
+  logic       head_move;
+  logic [3:0] head_hit;
+  logic [3:0] write_hit;
+  logic       write_drop;
+  logic       write_ok;
 
   assign head_move     = head_valid & ~head_marked & ~write_valid & ~head_requested
                        & ((head_kind != KIND_INSERT) | head_counted);
 
-  assign head_flushed  = instance_flushed(slot_active_next, kind_next, instance_next, spare_none_next, id_next,
-                                          head_instance, head_id);
-  assign write_flushed = instance_flushed(slot_active_next, kind_next, instance_next, spare_none_next, id_next,
-                                          write_instance, write_id);
-  assign write_drop    = write_drop_wanted & (~write_counted | ~request_valid);
-  assign drop_wanted_d = drop_wanted_d_old
-                       | (head_move & head_flushed)
-                       | (~head_move & ~write_fire & ~write_drop & write_valid & write_flushed);
+  // each slot's match without its next active state, which comes late
+  for (genvar slot = 0; slot < 4; slot++) begin : g_learn_hit
+    assign head_hit[slot]  = kind_next[slot] & (instance_next[slot] == head_instance)
+                           & (spare_none_next[slot] | (id_next[slot] != head_id));
+    assign write_hit[slot] = kind_next[slot] & (instance_next[slot] == write_instance)
+                           & (spare_none_next[slot] | (id_next[slot] != write_id));
+  end
+  assign write_drop = write_drop_wanted & (~write_counted | ~request_valid);
+  assign write_ok   = ~write_drop & write_valid;
 
   // ==========================================================================
   // FLUSH_SLOT registers
@@ -336,6 +373,114 @@ module eco1_patch (
     end
   end
 
-  assign reply_data_d = reply_data_d_old | slot_fields;
+  // ==========================================================================
+  // Late inputs
+  // ==========================================================================
+  eco1_patch_late u_late (
+      .slot_active_next    (slot_active_next),
+      .slot_id_d_old       (slot_id_d_old),
+      .way_hit_d_old       (way_hit_d_old),
+      .wb_en_d_old         (wb_en_d_old),
+      .wb_clear_d_old      (wb_clear_d_old),
+      .decrement_d_old     (decrement_d_old),
+      .event_pending_d_old (event_pending_d_old),
+      .event_data_d_old    (event_data_d_old),
+      .drop_wanted_d_old   (drop_wanted_d_old),
+      .reply_data_d_old    (reply_data_d_old),
+      .entry_parity_bad    (entry_parity_bad),
+      .sweep_rd_done       (sweep_rd_done),
+      .write_fire          (write_fire),
+      .load_spared         (load_spared),
+      .cmd_spared_id       (cmd_spared_id),
+      .kind_next           (kind_next),
+      .way_mask            (way_mask),
+      .sweep_hit           (sweep_hit),
+      .event_bits          (event_bits),
+      .head_move           (head_move),
+      .head_hit            (head_hit),
+      .write_ok            (write_ok),
+      .write_hit           (write_hit),
+      .lk_next_hit         (lk_next_hit),
+      .slot_fields         (slot_fields),
+      .slot_id_d           (slot_id_d),
+      .way_hit_d           (way_hit_d),
+      .wb_en_d             (wb_en_d),
+      .wb_clear_d          (wb_clear_d),
+      .decrement_d         (decrement_d),
+      .event_pending_d     (event_pending_d),
+      .event_data_d        (event_data_d),
+      .drop_wanted_d       (drop_wanted_d),
+      .reply_data_d        (reply_data_d),
+      .id_flush_active_next(id_flush_active_next),
+      .lk_flushed_next     (lk_flushed_next)
+  );
+
+endmodule
+
+// ============================================================================
+// Last gates of the patch, where the late nets come in
+// ============================================================================
+module eco1_patch_late (
+    input  logic [3:0]       slot_active_next,
+    input  logic [3:0][8:0]  slot_id_d_old,
+    input  logic [3:0]       way_hit_d_old,
+    input  logic [7:0]       wb_en_d_old,
+    input  logic [7:0]       wb_clear_d_old,
+    input  logic [7:0]       decrement_d_old,
+    input  logic [7:0]       event_pending_d_old,
+    input  logic [9:0]       event_data_d_old,
+    input  logic             drop_wanted_d_old,
+    input  logic [9:0]       reply_data_d_old,
+    input  logic [7:0]       entry_parity_bad,
+    input  logic             sweep_rd_done,
+    input  logic             write_fire,
+
+    input  logic [3:0]       load_spared,
+    input  logic [8:0]       cmd_spared_id,
+    input  logic [3:0]       kind_next,
+    input  logic [3:0]       way_mask,
+    input  logic [7:0]       sweep_hit,
+    input  logic [9:0]       event_bits,
+    input  logic             head_move,
+    input  logic [3:0]       head_hit,
+    input  logic             write_ok,
+    input  logic [3:0]       write_hit,
+    input  logic [3:0]       lk_next_hit,
+    input  logic [9:0]       slot_fields,
+
+    output logic [3:0][8:0]  slot_id_d,
+    output logic [3:0]       way_hit_d,
+    output logic [7:0]       wb_en_d,
+    output logic [7:0]       wb_clear_d,
+    output logic [7:0]       decrement_d,
+    output logic [7:0]       event_pending_d,
+    output logic [9:0]       event_data_d,
+    output logic             drop_wanted_d,
+    output logic [9:0]       reply_data_d,
+    output logic [3:0]       id_flush_active_next,
+    output logic             lk_flushed_next
+);
+
+  logic [7:0] removed;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    assign slot_id_d[slot] = load_spared[slot] ? cmd_spared_id : slot_id_d_old[slot];
+  end
+  assign id_flush_active_next = slot_active_next & ~kind_next;
+  assign way_hit_d            = way_hit_d_old & ~way_mask;
+
+  // sweep rule 3, after the parity rule
+  assign removed         = {8{sweep_rd_done}} & ~entry_parity_bad & sweep_hit;
+  assign wb_en_d         = wb_en_d_old | removed;
+  assign wb_clear_d      = wb_clear_d_old | removed;
+  assign decrement_d     = decrement_d_old | removed;
+  assign event_pending_d = event_pending_d_old & ~removed;
+
+  assign event_data_d  = event_data_d_old | event_bits;
+  assign drop_wanted_d = drop_wanted_d_old
+                       | (head_move & |(slot_active_next & head_hit))
+                       | (~head_move & ~write_fire & write_ok & |(slot_active_next & write_hit));
+  assign reply_data_d  = reply_data_d_old | slot_fields;
+  assign lk_flushed_next = |(slot_active_next & lk_next_hit);
 
 endmodule

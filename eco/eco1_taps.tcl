@@ -126,6 +126,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
 tap "lookup_stage\[0\]" q [reg u_request.lookup_stage 0]
 tap "lookup_stage\[1\]" q [reg u_request.lookup_stage 1]
 tap "lookup_stage\[2\]" q [reg u_request.lookup_stage 2]
+tap "lookup_stage\[3\]" q [reg u_request.lookup_stage 3]
 for {set way 0} {$way < 4} {incr way} {
     tap "compare_valid\[$way\]" q "u_way?$way?.compare_valid_q\$*"
     tap "compare_bank\[$way\]" q "u_way?$way?.compare_bank_q\$*"
@@ -137,9 +138,11 @@ for {set way 0} {$way < 4} {incr way} {
 # Learn unit
 # ----------------------------------------------------------------------------
 tap lk_valid q [reg u_request.lookup_stage 5]
+tap learn_clock clock "$learn.write_drop_wanted\$*"
 tap lk_valid_eligible isolate [list q [reg u_request.lookup_stage 5]] [list $learn.*]
 for {set bit 0} {$bit < 8} {incr bit} {
     tap "lk_instance\[$bit\]" q [reg u_request.source_key_e4 [expr {48 + $bit}]]
+    tap "lk_instance_e2\[$bit\]" q [reg u_request.source_key_e2 [expr {48 + $bit}]]
     tap "head_instance\[$bit\]" q [reg $learn.queue_key [expr {48 + $bit}]]
 }
 # Synthesis merged some bits of write_key and write_id with the equal bits
@@ -153,6 +156,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 for {set bit 0} {$bit < 9} {incr bit} {
     tap "lk_id\[$bit\]" q [reg u_request.request_ingress_id_e4 $bit]
+    tap "lk_id_e2\[$bit\]" q [reg u_request.ingress_id_e2 $bit]
     tap "head_id\[$bit\]" q [reg $learn.queue_id $bit]
     tap "write_id\[$bit\]" q [write_reg write_id $bit [expr {46 + $bit}]]
 }
@@ -208,6 +212,7 @@ set register_homes {
     slot_spare_none   u_background.u_sweep.flush_spare_none
     instance_snapshot u_request.instance_snapshot
     compare_snapshot  u_request.compare_snapshot
+    lk_instance_flushed u_background.u_learn.lk_instance_flushed
 }
 
 set flop_names {}
@@ -217,10 +222,13 @@ foreach cell $patch_cells {
     if {[lindex $cell 1] ne "sg13g2_dfrbpq_1"} {
         continue
     }
-    if {![regexp {^([a-z_]+)\[(\d+)\]\$} $name -> register index]} {
+    if {[regexp {^([a-z_]+)\[(\d+)\]\$} $name -> register index]} {
+        set base "[dict get $register_homes $register]\[$index\]"
+    } elseif {[regexp {^([a-z_]+)\$} $name -> register]} {
+        set base [dict get $register_homes $register]
+    } else {
         error "unexpected patch register $name"
     }
-    set base "[dict get $register_homes $register]\[$index\]"
     if {![dict exists $reference_cells $base]} {
         error "no register $base in the resynthesised netlist"
     }

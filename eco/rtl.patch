@@ -1,7 +1,7 @@
 diff -ru a/rtl/grouse_mle.sv b/rtl/grouse_mle.sv
 --- a/rtl/grouse_mle.sv
 +++ b/rtl/grouse_mle.sv
-@@ -51,6 +51,7 @@
+@@ -51,11 +51,14 @@
    logic [55:0]      lookup_key;
    logic [3:0][9:0]  lookup_index;
    logic [45:0]      compare_tag;
@@ -9,7 +9,14 @@ diff -ru a/rtl/grouse_mle.sv b/rtl/grouse_mle.sv
    logic [8:0]       request_ingress_id;
    logic [7:0]       request_instance_e2;
    logic [7:0]       request_tag_e4;
-@@ -113,8 +114,12 @@
+   logic [8:0]       request_ingress_id_e4;
+   logic [55:0]      source_key_e4;
++  logic [7:0]       lk_instance_next;
++  logic [8:0]       lk_id_next;
+   logic [3:0][9:0]  source_index_e4;
+ 
+   // scheduler
+@@ -113,8 +116,12 @@
    logic [7:0]       sweep_wb_clear;
    logic [7:0][1:0]  sweep_wb_age;
    logic [7:0]       sweep_wb_parity;
@@ -22,7 +29,7 @@ diff -ru a/rtl/grouse_mle.sv b/rtl/grouse_mle.sv
    logic [3:0][9:0]  flush_rows_left;
    logic             sweep_running;
    logic             aging_running;
-@@ -140,6 +145,9 @@
+@@ -140,6 +147,9 @@
    logic [23:0]      age_interval;
    logic             flush_cmd_valid;
    logic [8:0]       flush_cmd_id;
@@ -32,7 +39,7 @@ diff -ru a/rtl/grouse_mle.sv b/rtl/grouse_mle.sv
    logic             flush_cmd_done;
    logic             flush_cmd_accepted;
    logic             cnt_cfg_valid;
-@@ -198,6 +206,11 @@
+@@ -198,11 +208,18 @@
        .lookup_key            (lookup_key),
        .lookup_index          (lookup_index),
        .compare_tag           (compare_tag),
@@ -44,7 +51,14 @@ diff -ru a/rtl/grouse_mle.sv b/rtl/grouse_mle.sv
        .request_ingress_id    (request_ingress_id),
        .request_instance_e2   (request_instance_e2),
        .request_tag_e4        (request_tag_e4),
-@@ -270,28 +283,31 @@
+       .request_ingress_id_e4 (request_ingress_id_e4),
+       .source_key_e4         (source_key_e4),
++      .lk_instance_next      (lk_instance_next),
++      .lk_id_next            (lk_id_next),
+       .source_index_e4       (source_index_e4)
+   );
+ 
+@@ -270,28 +287,31 @@
    // Element w of each packed array goes to u_way[w], whose banks 0 and 1 are
    // entry positions 2w and 2w+1.
    mle_way_slice u_way [3:0] (
@@ -98,7 +112,7 @@ diff -ru a/rtl/grouse_mle.sv b/rtl/grouse_mle.sv
    );
  
    // ==========================================================================
-@@ -358,73 +374,80 @@
+@@ -358,73 +378,82 @@
    // Background engines
    // ==========================================================================
    mle_background u_background (
@@ -177,6 +191,8 @@ diff -ru a/rtl/grouse_mle.sv b/rtl/grouse_mle.sv
 +      .lk_valid             (lookup_stage[5]),
 +      .lk_key               (source_key_e4),
 +      .lk_id                (request_ingress_id_e4),
++      .lk_instance_next     (lk_instance_next),
++      .lk_id_next           (lk_id_next),
 +      .lk_eligible          (lk_eligible),
 +      .lk_index             (source_index_e4),
 +      .lk_hit               (source_hit),
@@ -246,7 +262,7 @@ diff -ru a/rtl/grouse_mle.sv b/rtl/grouse_mle.sv
    );
  
    // ==========================================================================
-@@ -433,59 +456,65 @@
+@@ -433,59 +462,65 @@
    mle_control #(
        .EVENT_DEPTH (8)
    ) u_control (
@@ -368,7 +384,16 @@ diff -ru a/rtl/grouse_mle.sv b/rtl/grouse_mle.sv
 diff -ru a/rtl/mle_background.sv b/rtl/mle_background.sv
 --- a/rtl/mle_background.sv
 +++ b/rtl/mle_background.sv
-@@ -52,8 +52,12 @@
+@@ -13,6 +13,8 @@
+     input  logic             lk_valid,
+     input  logic [55:0]      lk_key,
+     input  logic [8:0]       lk_id,
++    input  logic [7:0]       lk_instance_next,
++    input  logic [8:0]       lk_id_next,
+     input  logic             lk_eligible,
+     input  logic [3:0][9:0]  lk_index,
+     input  logic             lk_hit,
+@@ -52,8 +54,12 @@
      output logic [7:0]       sweep_wb_parity,
  
      // active flushes
@@ -381,7 +406,7 @@ diff -ru a/rtl/mle_background.sv b/rtl/mle_background.sv
      output logic [3:0][9:0]  flush_rows_left,
      output logic             sweep_running,
      output logic             aging_running,
-@@ -62,6 +66,9 @@
+@@ -62,6 +68,9 @@
      input  logic [23:0]      age_interval,
      input  logic             flush_cmd_valid,
      input  logic [8:0]       flush_cmd_id,
@@ -391,7 +416,7 @@ diff -ru a/rtl/mle_background.sv b/rtl/mle_background.sv
      output logic             flush_cmd_done,
      output logic             flush_cmd_accepted,
      input  logic             cnt_cfg_valid,
-@@ -107,52 +114,61 @@
+@@ -107,52 +116,61 @@
    // ==========================================================================
    logic [3:0]      flush_active_next;
    logic [3:0][8:0] flush_id_next;
@@ -450,6 +475,8 @@ diff -ru a/rtl/mle_background.sv b/rtl/mle_background.sv
 +      .lk_valid              (lk_valid),
 +      .lk_key                (lk_key),
 +      .lk_id                 (lk_id),
++      .lk_instance_next      (lk_instance_next),
++      .lk_id_next            (lk_id_next),
 +      .lk_eligible           (lk_eligible),
 +      .lk_index              (lk_index),
 +      .lk_hit                (lk_hit),
@@ -472,8 +499,6 @@ diff -ru a/rtl/mle_background.sv b/rtl/mle_background.sv
 +      .flush_active          (flush_active),
 +      .flush_id              (flush_id),
 +      .flush_kind            (flush_kind),
-+      .flush_instance        (flush_instance),
-+      .flush_spare_none      (flush_spare_none),
 +      .flush_active_next     (flush_active_next),
 +      .flush_id_next         (flush_id_next),
 +      .flush_kind_next       (flush_kind_next),
@@ -494,7 +519,7 @@ diff -ru a/rtl/mle_background.sv b/rtl/mle_background.sv
    );
  
    // ==========================================================================
-@@ -191,40 +207,50 @@
+@@ -191,40 +209,50 @@
    // Sweep
    // ==========================================================================
    mle_sweep u_sweep (
@@ -801,13 +826,20 @@ diff -ru a/rtl/mle_control.sv b/rtl/mle_control.sv
 diff -ru a/rtl/mle_learn.sv b/rtl/mle_learn.sv
 --- a/rtl/mle_learn.sv
 +++ b/rtl/mle_learn.sv
-@@ -38,8 +38,14 @@
+@@ -11,6 +11,8 @@
+     input  logic             lk_valid,
+     input  logic [55:0]      lk_key,
+     input  logic [8:0]       lk_id,
++    input  logic [7:0]       lk_instance_next,
++    input  logic [8:0]       lk_id_next,
+     input  logic             lk_eligible,
+     input  logic [3:0][9:0]  lk_index,
+     input  logic             lk_hit,
+@@ -38,8 +40,12 @@
      // active flushes
      input  logic [3:0]       flush_active,
      input  logic [3:0][8:0]  flush_id,
 +    input  logic [3:0]       flush_kind,
-+    input  logic [3:0][7:0]  flush_instance,
-+    input  logic [3:0]       flush_spare_none,
      input  logic [3:0]       flush_active_next,
      input  logic [3:0][8:0]  flush_id_next,
 +    input  logic [3:0]       flush_kind_next,
@@ -842,19 +874,32 @@ diff -ru a/rtl/mle_learn.sv b/rtl/mle_learn.sv
    // marks from the write broadcast in this cycle
    logic [QUEUE_DEPTH-1:0] queue_mark_now;
  
-@@ -175,7 +200,10 @@
+@@ -175,7 +200,23 @@
    logic        entry_refuse;
    logic        entry_push;
  
 -  assign entry_eligible = lk_valid & lk_eligible & ~init_busy & ~id_flushed(flush_active, flush_id, lk_id);
++  // The instance check of the record is taken one edge early, from the
++  // next state of the slots and of the request's E4 copy, so that it is a
++  // register when the record arrives: the same value, every cycle.
++  logic lk_instance_flushed;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      lk_instance_flushed <= 1'b0;
++    end else begin
++      lk_instance_flushed <= instance_flushed(flush_active_next & flush_kind_next, flush_instance_next,
++                                              flush_spare_none_next, flush_id_next, lk_instance_next, lk_id_next);
++    end
++  end
++
 +  assign entry_eligible = lk_valid & lk_eligible & ~init_busy
 +                        & ~id_flushed(flush_active & ~flush_kind, flush_id, lk_id)
-+                        & ~instance_flushed(flush_active & flush_kind, flush_instance, flush_spare_none, flush_id,
-+                                            lk_key[55:48], lk_id);
++                        & ~lk_instance_flushed;
    assign entry_refresh  = lk_hit & (lk_hit_id == lk_id) & ~lk_hit_static & (lk_hit_age != 2'd3);
    assign entry_move     = lk_hit & (lk_hit_id != lk_id) & ~lk_hit_static;
    assign entry_insert   = ~lk_hit & (lk_free != 4'd0);
-@@ -348,9 +376,13 @@
+@@ -348,9 +389,13 @@
    logic write_flush_next;
  
    assign head_mark_next   = marks_position(tbl_wr_next_valid, tbl_wr_next_row, tbl_wr_next_mask, queue_index[0]);
@@ -873,7 +918,7 @@ diff -ru a/rtl/mle_learn.sv b/rtl/mle_learn.sv
 diff -ru a/rtl/mle_request.sv b/rtl/mle_request.sv
 --- a/rtl/mle_request.sv
 +++ b/rtl/mle_request.sv
-@@ -26,6 +26,13 @@
+@@ -26,6 +26,17 @@
      input  logic [3:0][9:0] lookup_index,
      output logic [45:0]     compare_tag,
  
@@ -884,10 +929,14 @@ diff -ru a/rtl/mle_request.sv b/rtl/mle_request.sv
 +    input  logic [3:0][7:0] flush_instance,
 +    output logic [3:0]      compare_snapshot,
 +
++    // the E4 copy's instance and ingress id as they will be after this edge
++    output logic [7:0]      lk_instance_next,
++    output logic [8:0]      lk_id_next,
++
      // fields for the port table and the result
      output logic [8:0]      request_ingress_id,
      output logic [7:0]      request_instance_e2,
-@@ -45,6 +52,7 @@
+@@ -45,6 +56,7 @@
    logic [3:0][9:0] source_index_e2;
    logic [7:0]      tag_e2;
    logic [8:0]      ingress_id_e2;
@@ -895,11 +944,10 @@ diff -ru a/rtl/mle_request.sv b/rtl/mle_request.sv
  
    // ==========================================================================
    // Handshake
-@@ -110,6 +118,28 @@
-     end
+@@ -111,8 +123,33 @@
    end
  
-+  // ==========================================================================
+   // ==========================================================================
 +  // Instance flush snapshot (E1, carried with the compare tag)
 +  // ==========================================================================
 +  // A slot that takes a new command after E1 masks nothing for this request,
@@ -921,9 +969,15 @@ diff -ru a/rtl/mle_request.sv b/rtl/mle_request.sv
 +    end
 +  end
 +
-   // ==========================================================================
++  // ==========================================================================
    // Late copy (E4)
    // ==========================================================================
++  assign lk_instance_next = lookup_stage[3] ? source_key_e2[55:48] : source_key_e4[55:48];
++  assign lk_id_next       = lookup_stage[3] ? ingress_id_e2 : request_ingress_id_e4;
++
+   always_ff @(posedge clk) begin
+     if (lookup_stage[3]) begin
+       source_key_e4         <= source_key_e2;
 diff -ru a/rtl/mle_sweep.sv b/rtl/mle_sweep.sv
 --- a/rtl/mle_sweep.sv
 +++ b/rtl/mle_sweep.sv

@@ -91,26 +91,28 @@ except = [
     "u_background.u_sweep.flush_spare_none*",
     "u_request.instance_snapshot*",
     "u_request.compare_snapshot*",
+    "u_background.u_learn.lk_instance_flushed*",
     "eco1_*_leaf",
     "eco1_clock_trunk_*",
 ]
-reason = "the 48 flip-flops that ECO 1 adds (slot kind, instance and spare_none, request-stage snapshot), the six leaf buffers that clock them at a fanout of 8 at most, and the trunk buffer that drives the five slot leaves, because the slots' clock source would otherwise drive nine"
+reason = "the 49 flip-flops that ECO 1 adds (slot kind, instance and spare_none, request-stage snapshot, and the learn unit's registered instance check of the source record), the seven leaf buffers that clock them at a fanout of 8 at most, and the trunk buffer that drives the five slot leaves from one level up the tree, because the slots' clock source would otherwise drive nine"
 
 # ----------------------------------------------------------------------------
 # Goals of the ECO
 # ----------------------------------------------------------------------------
-# Set from a count of the patch on run 11's final database before the ECO's
-# layout ran (run 13): 2,384 cells added (2,000 mapped cells of the patch,
-# 366 buffers of the fanout trees, six leaf buffers, a clock trunk buffer
-# and inverters and copies at the taps), 3 buffers removed and 2,834 nets
-# routed again. The repair rounds are allowed what run 10's ECO stage took
-# on the released block: 8 cells added, 58 resized and 204 nets routed
-# again. Run 12's goals (2,004 cells added, 2,645 nets) were counted from the
-# first version of the patch, which left 229 nets over the fanout limit of 8
-# for the repair rounds to buffer; run 13's patch buffers them itself.
+# Set from a count of attempt 3's databases before their route (run 14):
+# 2,514 cells added by the patch, placement and sizing stages (2,013 mapped
+# cells of patch v3, 340 buffers of the fanout trees, seven leaf buffers, a
+# clock trunk buffer, inverters and copies at the taps, and 142 buffers of
+# the sizing stage), 3 buffers removed, no released cell resized or moved,
+# and 2,983 nets routed again. The repair rounds are allowed what run 10's
+# ECO stage took on the released block: 8 cells added, 58 resized and 204
+# nets routed again; the 58 moves are allowed too. Run 12's goals were
+# counted from patch v1 (2,004 cells, 2,645 nets) and run 13's from patch
+# v2 (2,392 cells, 3,038 nets).
 [[goal]]
 figure = "cells_added"
-max    = 2392
+max    = 2522
 
 [[goal]]
 figure = "cells_removed"
@@ -126,4 +128,4 @@ max    = 58
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3038
+max    = 3187
