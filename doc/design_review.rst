@@ -166,20 +166,21 @@ column names the check of the ECO runs, whose records are runs 12 and 13.
 |        |          | the request stage and the compare did the    |                                            |                  |                        |
 |        |          | same.                                        |                                            |                  |                        |
 +--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
-| E-2    | Serious  | Copying fan-in cones from the reference      | A hand-written gate-level patch of the new | Patch v2: 2,384  | Run 12 and 13 records: |
-|        |          | netlist into the released database replaces  | registers and their terms only, proved by  | cells (run 13).  | equivalence passes on  |
-|        |          | repaired gates up to the release's worst     | equivalence with the reference netlist.    | Routed with held | the patched database;  |
-|        |          | path from u_scheduler.init_busy, and the     |                                            | wires; setup     | goals on cells and     |
-|        |          | patch grows to a few thousand cells.         |                                            | -3.50 ns from    | nets; setup of the     |
-|        |          |                                              |                                            | init_busy before | init_busy paths before |
-|        |          |                                              |                                            | repair. Open.    | and after              |
+| E-2    | Serious  | Copying fan-in cones from the reference      | A hand-written gate-level patch of the new | Patch v3: 2,514  | Run 12 to 14 records:  |
+|        |          | netlist into the released database replaces  | registers and their terms only, proved by  | cells before the | equivalence passes on  |
+|        |          | repaired gates up to the release's worst     | equivalence with the reference netlist.    | route (run 14).  | the patched database;  |
+|        |          | path from u_scheduler.init_busy, and the     |                                            | Run 13: -3.50 ns | goals on cells and     |
+|        |          | patch grows to a few thousand cells.         |                                            | from init_busy   | nets; setup of the     |
+|        |          |                                              |                                            | before repair.   | init_busy paths before |
+|        |          |                                              |                                            | Open.            | and after              |
 +--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
 | E-3    | Serious  | The new flip-flops fall out of scan.         | The new registers are scan flip-flops      | Fixed in the     | Chain report of the    |
-|        |          |                                              | stitched into the chain that holds the     | patch stage.     | patch stage (5,066 of  |
-|        |          |                                              | flush slots.                               | Scan flush on    | 5,066 flops in chains, |
-|        |          |                                              |                                            | the ECO's final  | chain 1 from 649 to    |
-|        |          |                                              |                                            | database open    | 697) and the scan      |
-|        |          |                                              |                                            | (run 12).        | flush of every chain   |
+|        |          |                                              | stitched into the chain that holds the     | patch stage.     | patch stage (run 14:   |
+|        |          |                                              | flush slots.                               | Scan flush on    | 5,067 of 5,067 flops   |
+|        |          |                                              |                                            | the ECO's final  | in chains, chain 1     |
+|        |          |                                              |                                            | database open    | from 649 to 698) and   |
+|        |          |                                              |                                            | (run 12).        | the scan flush of      |
+|        |          |                                              |                                            |                  | every chain            |
 +--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
 | E-4    | Serious  | The clock tree cannot stay unchanged. Each   | The clock tree stays frozen in the sign-   | Frozen check     | Frozen check of the    |
 |        |          | slot's gate grows from 9 to 19 flops against | off configuration of the ECO level, with   | passes on the    | ECO level, and clock   |

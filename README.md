@@ -113,19 +113,20 @@ release 1.0's final database, with the level `grouse_mle_eco1` signed off
 by `signoff/grouse_mle_eco1.toml` (the same limits, a `[frozen]` table and
 goals of its own).
 
-**ECO 1 is not signed off.** Two attempts have run, neither to a signed-off
-database (run 12 and run 13 records). Done so far: the bench of the patched
-copy passes (16 of 16 runs; workload 41.73 Mpps, 7 cycles, 60.64 us) with
-line and branch coverage of 99.50% and 99.56% and 29 of 30 and 19 of 20
-mutants caught (survivors 22 and 105, run 13 record); the patched copy
-synthesises to 25,253 cells with 48 new flip-flops; and the equivalence
-check against the reference netlist passes on the patched databases of
-both attempts. Attempt 2 (run 13) adds 2,384 cells with fanout trees,
-places them where their pins reach open Metal2 tracks and routes the 2,834
-changed nets with every other wire held: the detailed route ends with 533
-markers, and the first repair round leaves setup at -5.31 ns (slow corner)
-because the new logic sits hundreds of microns from the learn unit and the
-configuration sequence whose paths it joins. Open: a routed, timing-clean
+**ECO 1 is not signed off.** Three attempts have run, none yet to a
+signed-off database (run 12 to run 14 records). Done so far: the bench of
+the patched copy passes (16 of 16 runs; workload 41.73 Mpps, 7 cycles,
+60.64 us) with line and branch coverage of 99.51% and 99.56% and 29 of 30
+and 19 of 20 mutants caught (survivors 22 and 105, run 14 record); and the
+equivalence check against the reference netlist passes on the patched
+databases of all three attempts. Attempt 2 (run 13) routed its 2,834
+changed nets with every other wire held to 533 markers, but setup missed
+by 5.31 ns after the first repair round because the new logic sat far from
+the paths it joins. Attempt 3 (run 14) places the new cells by timing,
+repairs them before the route (`flow/eco1_size.py`), keeps the release's
+late nets to the patch's last gates and registers the learn unit's
+instance check; OpenSTA's placement estimate reads -3.68 ns WNS and
+-246.9 ns TNS, and its route has not run yet. Open: a routed, timing-clean
 ECO database, its views and the level's sign-off run (`signoff/pending`,
 row eco1-route). `make signoff` still signs off release 1.0 alone, and
 `make signoff-eco1` is the ECO level's run.
@@ -150,7 +151,7 @@ are not part of the repository.
 | `make signoff` | Every result from a clean checkout to GDS, the sign-off command and the project's own checks, with a summary in `build/grouse_mle/reports/signoff_summary.txt` |
 | `make check-signoff-cases` | Bad inputs of the grid current and outline checks |
 | `make eco1-source`, `make eco1-synth`, `make eco1-xprop`, `make test-eco1` | ECO 1: the patched copy, its reference synthesis to `build/grouse_mle_eco1/1_synth.v`, its four-state reset check and its bench |
-| `make eco1-patch`, `make eco1-layout`, `make eco1-views`, `make signoff-eco1` | ECO 1 on release 1.0's final database: the patch (`flow/eco1_patch.tcl`), the fanout trees and placement of the new cells (`flow/eco1_place.py`), the route of the changed nets with the other wires held (`flow/eco1_route.py`), the repair rounds, final database and GDS, the views, and the ECO level's sign-off run with the project checks |
+| `make eco1-patch`, `make eco1-layout`, `make eco1-views`, `make signoff-eco1` | ECO 1 on release 1.0's final database: the patch (`flow/eco1_patch.tcl`), the fanout trees and timing-driven placement of the new cells (`flow/eco1_place.py`), their repair before the route (`flow/eco1_size.py`), the route of the changed nets with the other wires held (`flow/eco1_route.py`), the repair rounds, final database and GDS, the views, and the ECO level's sign-off run with the project checks |
 | `python3 model/gen_cases.py --check` | Regenerates the bench's cases and compares them with `tests/cases/` |
 
 `build/` holds every result and can be a link to a cache folder. Each flow
