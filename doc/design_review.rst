@@ -168,28 +168,32 @@ column names the check of the ECO runs, whose records are runs 12 and 13.
 +--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
 | E-2    | Serious  | Copying fan-in cones from the reference      | A hand-written gate-level patch of the new | Patch v3: 2,514  | Run 12 to 14 records:  |
 |        |          | netlist into the released database replaces  | registers and their terms only, proved by  | cells before the | equivalence passes on  |
-|        |          | repaired gates up to the release's worst     | equivalence with the reference netlist.    | route (run 14).  | the patched database;  |
-|        |          | path from u_scheduler.init_busy, and the     |                                            | Run 13: -3.50 ns | goals on cells and     |
-|        |          | patch grows to a few thousand cells.         |                                            | from init_busy   | nets; setup of the     |
-|        |          |                                              |                                            | before repair.   | init_busy paths before |
-|        |          |                                              |                                            | Open.            | and after              |
+|        |          | repaired gates up to the release's worst     | equivalence with the reference netlist.    | route. Not met:  | the patched database;  |
+|        |          | path from u_scheduler.init_busy, and the     |                                            | ECO 1 missed     | goals on cells and     |
+|        |          | patch grows to a few thousand cells.         |                                            | after three      | nets; setup of the     |
+|        |          |                                              |                                            | attempts; setup  | init_busy paths before |
+|        |          |                                              |                                            | from init_busy   | and after              |
+|        |          |                                              |                                            | -2.71 ns routed  |                        |
+|        |          |                                              |                                            | (run 14).        |                        |
 +--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
 | E-3    | Serious  | The new flip-flops fall out of scan.         | The new registers are scan flip-flops      | Fixed in the     | Chain report of the    |
 |        |          |                                              | stitched into the chain that holds the     | patch stage.     | patch stage (run 14:   |
-|        |          |                                              | flush slots.                               | Scan flush on    | 5,067 of 5,067 flops   |
-|        |          |                                              |                                            | the ECO's final  | in chains, chain 1     |
-|        |          |                                              |                                            | database open    | from 649 to 698) and   |
-|        |          |                                              |                                            | (run 12).        | the scan flush of      |
+|        |          |                                              | flush slots.                               | Scan flush not   | 5,067 of 5,067 flops   |
+|        |          |                                              |                                            | run: no final    | in chains, chain 1     |
+|        |          |                                              |                                            | database (run    | from 649 to 698) and   |
+|        |          |                                              |                                            | 14).             | the scan flush of      |
 |        |          |                                              |                                            |                  | every chain            |
 +--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
 | E-4    | Serious  | The clock tree cannot stay unchanged. Each   | The clock tree stays frozen in the sign-   | Frozen check     | Frozen check of the    |
 |        |          | slot's gate grows from 9 to 19 flops against | off configuration of the ECO level, with   | passes on the    | ECO level, and clock   |
 |        |          | the leaf fanout limit of 8, so new leaf      | the new flops and leaf buffers listed as   | patched database | insertion on the ECO   |
 |        |          | buffers are needed, and the gate names are   | exceptions with their reason. In the       | with 53 listed   | database (every flop,  |
-|        |          | enumerated at synthesis.                     | released netlist the slot ids are not      | changes. Clock   | gate and macro at most |
-|        |          |                                              | gated, so the new flops take new leaf      | insertion open   | 3.0 ns)                |
-|        |          |                                              | buffers beside the leaves of the slot ids  | (run 12).        |                        |
-|        |          |                                              | and hold their value in logic.             |                  |                        |
+|        |          | enumerated at synthesis.                     | released netlist the slot ids are not      | changes (run     | gate and macro at most |
+|        |          |                                              | gated, so the new flops take new leaf      | 12). Clock       | 3.0 ns)                |
+|        |          |                                              | buffers beside the leaves of the slot ids  | insertion not    |                        |
+|        |          |                                              | and hold their value in logic.             | run: no final    |                        |
+|        |          |                                              |                                            | database (run    |                        |
+|        |          |                                              |                                            | 14).             |                        |
 +--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
 | E-5    | Minor    | The flush-done event lost spare_none.        | The event carries spare_none in MAC bit 1  | Fixed in the RTL | eco_events (passes on  |
 |        |          |                                              | (section 17.8).                            | patch.           | the patched RTL)       |

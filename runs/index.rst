@@ -34,7 +34,7 @@ Run  Content                                  Stage reached       WNS ns   TNS n
 11   Release 1.0 from an empty build          sign-off            +0.079   0       met     0         0      3,484,914   32,911
 12   ECO 1, attempt 1, on run 11's database   detailed route      n/a      n/a     n/a     n/a       1,141  3,484,914   n/a
 13   ECO 1, attempt 2, on run 11's database   repair round 1      -5.307   -2,136  met     326       533    3,484,914   n/a
-14   ECO 1, attempt 3, on run 11's database   sizing (placement)  -3.684   -246.9  n/a     n/a       n/a    3,484,914   n/a
+14   ECO 1, attempt 3, on run 11's database   detailed route      -27.249  -3,614  n/a     640       869    3,484,914   n/a
 ===  =======================================  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 The overflow of run 2 comes from a 40-iteration trial, that of run 3 from a
@@ -47,6 +47,7 @@ Run 12's DRC figure is the detailed router's count after 13 iterations on
 its best placement trial (B), which was stopped in iteration 14 (record 12).
 Run 13's figures: overflow and DRC of the route of the changed nets with
 the other wires held, WNS and TNS from the first repair round's own report,
-hold from the same report (record 13). Run 14's are OpenSTA's placement
-estimate of the changed nets with the release's extracted wires on the
-others, after the sizing stage and before any route (record 14).
+hold from the same report (record 13). Run 14's are those of the route of
+trial 9's changed nets with the other wires held, WNS and TNS on its own
+extraction by ``scripts/init_busy_slack.tcl``; its placement estimate
+before the route read -3.684 ns and -246.9 ns (record 14).

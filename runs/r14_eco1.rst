@@ -10,8 +10,10 @@ Run 13 (attempt 2) routed the changed nets with every other wire held, but
 its setup missed by 26.09 ns before repair and 5.31 ns after the first
 repair round. This attempt changes what run 13 found to be the cause, the
 placement of the new cells, and judges each trial on OpenSTA's placement
-estimate before any routing. It has not been routed yet: the figures below
-are estimates, and the attempt goes on from ``5_patch_size.odb``.
+estimate before any routing. Trial 9 was then routed with both route
+methods. Neither gave a database that the repair rounds could take to
+sign-off, and this third attempt is the last that the ECO plan allows.
+ECO 1 is therefore not signed off (see Conclusion).
 
 All figures are from this run on this machine with 8 threads, at the slow
 corner in mode func. "Estimate" means OpenSTA with the release's extracted
@@ -155,6 +157,59 @@ Checks run on these databases
   99.51%, branches 99.56%, mutants 29 of 30 (96.7%), control 19 of 20
   (95.0%), survivors 22 and 105 as in run 13.
 
+Route of trial 9
+================
+
+**Changed nets only, every other wire held** (``flow/eco1_route.py``, the
+committed method, ``make build/grouse_mle_eco1/5_patch.odb``):
+
+- Global route of the 2,983 changed nets: overflow 640 (Metal4 356, Metal5
+  165, Metal2 86, Metal3 33) and 2.15 m of wire, against run 13's 326 and
+  1.64 m.
+- Detailed route: 30,093 markers at iteration 0, 790 at its lowest and 869
+  after the 20th and last iteration; every net wired, no held wire moved.
+  Of the 869, 295 are on Metal5, 290 on Metal2, 261 on Metal4; 478 lie in
+  the band y 570 to 625 um along the lower edge of the middle SRAMs, where
+  run 13's were too.
+- Setup on its own extraction (``scripts/init_busy_slack.tcl``, slow
+  corner): WNS -27.249 ns, TNS -3,613.52 ns; from ``u_scheduler.init_busy``
+  -2.712 ns (to ``u_learn.write_drop_wanted``). The estimate of the same
+  database had read -3.684 ns. The worst path, from ``u_sweep.flush_id[6]``
+  to ``u_sweep.decrement_pending[3]``, has patch nets of 0.74, 0.90, 1.04
+  and 0.72 pF where the estimate gave them about 0.1 pF: with the released
+  wires held, the global router found room for them only far around (an
+  ``o21ai_1`` on 0.90 pF takes 13.7 ns).
+
+**Changed nets with every wire free** (``scripts/eco1_route_free.py``, the
+release's ECO route: incremental global route of the changed nets, the
+other wires kept as ordinary wiring that the detailed router may rip up):
+
+- Detailed route markers by iteration: 11,472, 3,616, 3,502, 2,547, 2,298,
+  2,224, 2,151, 2,122, 2,105, 2,092, 2,054 and 1,969 after iteration 11.
+  Iteration 12 had taken 14 minutes to reach 60% and the run was stopped
+  there: it was not converging. No database was written, so this route
+  has no timing figure.
+
+.. figure:: r14_eco1_route.png
+
+   New cells of trial 9 (blue) on run 11's final database (released cells
+   grey) and the routing cells where the global route of the held-wire
+   method overflowed (red), from ``5_patch_size.odb`` and
+   ``5_patch_congestion.rpt`` (``scripts/eco1_placement_image.py``).
+
+Trial 10 (not routed)
+=====================
+
+Trial 10 put the new loads of every released net that the patch taps
+behind a ``sg13g2_buf_4`` at the released driver where the loads lay more
+than 60 um away (366 nets), so that the released loads keep their load and
+each branch of the patch has its own driver. The estimate after the sizing
+stage read -2.294 ns and -142.8 ns (2,811 cells added, 3,280 nets
+changed). A wire model of 1.5 ns per mm on top of it read -2.515 and
+-114.9 ns. Neither was routed: the route of trial 9 showed that the route
+methods, not the estimate, decide the result. The committed placement stage
+is trial 9's.
+
 Goals
 =====
 
@@ -165,16 +220,27 @@ rounds added), cells_removed 3, cells_resized 58 and cells_moved 58 (run
 released cell) and nets_rerouted 3,187 (2,983 and run 10's 204). Run 13's
 goals were counted from patch v2 (2,392 cells, 3,038 nets).
 
+Conclusion
+==========
+
+Attempt 3 misses. At the placement estimate setup now misses by 2.3 to
+3.7 ns (trials 10 and 9), and the learn unit's eligibility paths, most of
+trial 5's 558 failing endpoints, start at a register. But the ECO adds 2,514 cells and changes
+2,983 nets in the channels that the release's own route already fills
+(the overflow band along the lower edge of the middle SRAMs is the one of
+run 13). With the released wires held, the changed nets route only far
+around and setup misses by 27.25 ns; with them free, the detailed route
+stops near 2,000 markers, as attempt 1's did at 1,141. A metal and
+placement ECO of this size on the released layout does not close at
+115 MHz. The instance flush needs a new placement and a full route of the
+patched netlist, which is a new release of the block rather than an ECO.
+The misses stand in ``signoff/pending`` (row eco1-route).
+
 Still open
 ==========
 
-- The route of the changed nets (``flow/eco1_route.py``) on trial 9's
-  database, the repair rounds, the final database, views and sign-off of
-  the ECO level; setup from ``u_scheduler.init_busy`` after the ECO.
-- Setup at the estimate is -3.68 ns. The released drivers at the patch's
-  edge need the resizes that trial 9 takes back (the repair rounds after
-  the route may make them); the sweep's, the configuration's and the ways'
-  paths still cross long nets on weak cells.
+- ECO 1 as a layout: no final database, views or sign-off of the level
+  ``grouse_mle_eco1`` (``signoff/pending``, row eco1-route).
 - From earlier records, unchanged: survivor 22 argued, not proved; the
   weaknesses listed in the run 12 record; RSZ-2008, GRT-0703, the fanout
   count difference on 11 drivers and mutant 105 from release 1.0.

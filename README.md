@@ -23,7 +23,8 @@ not applicable) with every stage built afresh, and every project check in it
 passes: the scan flush of all 8 chains, the four-state reset check, the
 withdrawn-macro check, clock insertion, grid current and outline. The RTL
 is frozen from run 6 on (Block Specification, section 16). ECO 1, the
-instance flush, is in progress and not signed off (see ECO 1 below).
+instance flush, missed after three attempts and is not signed off (see
+ECO 1 below).
 
 ## Targets and measured results
 
@@ -74,8 +75,9 @@ The ECO stage repairs the routed block on its extracted parasitics in two
 rounds, rerouting only the nets that it changes (run 10 record). The
 fenced placement pass is not timing driven while its exclusive fences
 stand (RSZ-2008, run 9 record). Mutant 105 survives and is argued
-equivalent at the ports in the run 9 record. `signoff/pending` is empty,
-and the runs are listed in `runs/index.rst`.
+equivalent at the ports in the run 9 record. `signoff/pending` holds one
+row, eco1-route, the misses of ECO 1, and the runs are listed in
+`runs/index.rst`.
 
 ## Release 1.0
 
@@ -113,23 +115,32 @@ release 1.0's final database, with the level `grouse_mle_eco1` signed off
 by `signoff/grouse_mle_eco1.toml` (the same limits, a `[frozen]` table and
 goals of its own).
 
-**ECO 1 is not signed off.** Three attempts have run, none yet to a
-signed-off database (run 12 to run 14 records). Done so far: the bench of
-the patched copy passes (16 of 16 runs; workload 41.73 Mpps, 7 cycles,
-60.64 us) with line and branch coverage of 99.51% and 99.56% and 29 of 30
-and 19 of 20 mutants caught (survivors 22 and 105, run 14 record); and the
-equivalence check against the reference netlist passes on the patched
-databases of all three attempts. Attempt 2 (run 13) routed its 2,834
-changed nets with every other wire held to 533 markers, but setup missed
-by 5.31 ns after the first repair round because the new logic sat far from
-the paths it joins. Attempt 3 (run 14) places the new cells by timing,
-repairs them before the route (`flow/eco1_size.py`), keeps the release's
-late nets to the patch's last gates and registers the learn unit's
-instance check; OpenSTA's placement estimate reads -3.68 ns WNS and
--246.9 ns TNS, and its route has not run yet. Open: a routed, timing-clean
-ECO database, its views and the level's sign-off run (`signoff/pending`,
-row eco1-route). `make signoff` still signs off release 1.0 alone, and
-`make signoff-eco1` is the ECO level's run.
+**ECO 1 is not signed off, and release 1.1 does not carry it.** Its three
+attempts as a layout change of release 1.0 missed (run 12 to run 14
+records), and the misses stand in `signoff/pending` (row eco1-route). What
+stands: the bench of the patched copy passes (16 of 16 runs; workload
+41.73 Mpps, 7 cycles, 60.64 us) with line and branch coverage of 99.51% and
+99.56% and 29 of 30 and 19 of 20 mutants caught (survivors 22 and 105);
+the equivalence check against the reference netlist passes on the patched
+databases of all three attempts. The layout does not close: the patch adds
+about 2,500 cells and changes about 3,000 nets in channels that the
+released route already fills. Routed with every other wire held, the
+changed nets detour and setup misses by 27 ns; with every wire free, the
+detailed route stops near 2,000 markers (run 14 record, Conclusion). The
+instance flush needs a new placement and a full route of the patched
+netlist.
+
+| ECO 1 target | Limit or goal | Best figure | Run |
+|---|---|---|---|
+| Core clock, slow corner setup | WNS at least 0 | -3.684 ns on the placement estimate before the route (trial 9), -2.294 ns with branch isolation (trial 10, not routed); -27.249 ns (TNS -3,613.5 ns) routed with held wires; -5.307 ns after a repair round (run 13) | runs 13 and 14 |
+| Setup from u_scheduler.init_busy | reported before and after | +0.079 ns in release 1.0 (run 11); -2.712 ns routed (run 14), -3.495 ns (run 13) | runs 11, 13 and 14 |
+| Detailed route markers | 0 | 533 (run 13, held wires); 869 (run 14, held wires); 1,969 after 11 iterations, stopped (run 14, wires free) | runs 13 and 14 |
+| Global route overflow | 0 | 326 (run 13), 640 (run 14), changed nets only | runs 13 and 14 |
+| Equivalence with the patched RTL | pass | 6 of 6 on every attempt's patched database | runs 12 to 14 |
+| Bench, rate, latency, sweep pass | 16 runs; 35.7 Mpps, 8 cycles, 100 us | 16 of 16; 41.73 Mpps, 7 cycles, 60.64 us | run 14 |
+| RTL line and branch coverage | at least 90% | 99.51% and 99.56% | run 14 |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 95% (29 of 30, 19 of 20) | run 14 |
+| Goals: cells added, removed, resized, moved; nets rerouted | 2,522, 3, 58, 58; 3,187 | 2,514, 3, 0, 0; 2,983 before the route (count of run 14's trial 9, not a sign-off figure) | run 14 |
 
 ## Building and testing
 
