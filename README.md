@@ -16,15 +16,16 @@ The picture shows the routed block of run 10: the 2 x 2 way-slice block at
 the east edge, with a channel of 372 um between the banks of each row, and
 the port table and instance table in the west strip.
 
-**Release 1.0 is signed off.** `make signoff THREADS=8` on a clean clone of
-commit 8dd6426 with an empty `build/` gives SIGNOFF PASS at `grouse_mle`
-(run 11: 30 checks pass, record among them; lock, frozen, levels and faults
-not applicable) with every stage built afresh, and every project check in it
-passes: the scan flush of all 8 chains, the four-state reset check, the
-withdrawn-macro check, clock insertion, grid current and outline. The RTL
-is frozen from run 6 on (Block Specification, section 16). ECO 1, the
-instance flush, missed after three attempts and is not signed off (see
-ECO 1 below).
+**Release 1.1 is signed off at `grouse_mle`.** `make signoff THREADS=8` on a
+clean clone of commit 819f457 with an empty `build/` gives SIGNOFF PASS at
+`grouse_mle` (run 15: 30 checks pass, record among them; lock, frozen,
+levels and faults not applicable) with every stage built afresh, and every
+project check in it passes: the scan flush of all 8 chains, the four-state
+reset check, the withdrawn-macro check, clock insertion, grid current and
+outline. Its figures equal release 1.0's (runs 10 and 11). The RTL is
+frozen from run 6 on (Block Specification, section 16). ECO 1, the
+instance flush, missed after three attempts, is not signed off and is not
+in release 1.1 (see ECO 1 below).
 
 ## Targets and measured results
 
@@ -33,7 +34,7 @@ figures come from the sign-off command in run 11 (`make signoff` on a clean
 clone of commit 8dd6426 with an empty build folder, extracted parasitics,
 slow corner with maximum RC and fast corner with minimum RC, 5% OCV), unless
 the row says otherwise. Run 11 repeats every figure of the release run
-(run 10) exactly. The flow's own report on
+(run 10) exactly, and run 15 (release 1.1, commit 819f457) repeats run 11's. The flow's own report on
 the final database gives the same setup figure and hold within 1 ps.
 
 | Target (specification) | Limit | Measured | Run |
@@ -100,6 +101,20 @@ Still open, none of them a sign-off item: the fenced placement pass is not
 timing driven (RSZ-2008), mutant 105 survives and is argued equivalent,
 and the ECO stage's `GRT-0703` on trial A's second round was not traced
 (records 9 and 10). The integration notes are in `doc/integration.rst`.
+
+## Release 1.1
+
+The release run is run 15: `make signoff THREADS=8` on a clean clone of
+commit 819f457 with an empty `build/` and an empty `HOME` (4,245 s). Its
+verdict at `grouse_mle` is SIGNOFF PASS, with every project check passing,
+and 92 of its 93 figures equal run 11's (the other is the RTL simulation's
+wall time). `signoff run signoff/grouse_mle.toml --release` on its results also gives
+SIGNOFF PASS (30 checks; lock, frozen, levels and faults not applicable).
+At `grouse_mle_eco1` there is no verdict: ECO 1
+has no final database, so the level was not signed off (`signoff/pending`,
+row eco1-route). Release 1.1 is therefore release 1.0's layout and views
+with ECO 1's patches, records and open items; the chip keeps integrating
+release 1.0's views (`doc/integration.rst`, section 10).
 
 ## ECO 1
 
