@@ -16,7 +16,8 @@ cases through it, recomputed its budgets and reported only faults that they
 could show with a failing case. A second review of the changed design found
 the cases C1 to C5. The floorplan change of run 6, which widens the channels,
 was reviewed in the same way from the requirements, the plan and the change,
-and its findings are F1 to F4. Every finding is listed below. Section
+and its findings are F1 to F4. P1 is a change from the plan that the ring
+controller must allow for. Every finding and change is listed below. Section
 numbers refer to the GROUSE-MLE Block Specification. The last column names
 the testbench run that covers the finding, or for DR-10, DR-11 and F1 to F4
 the implementation run whose record shows it.
@@ -133,6 +134,17 @@ the implementation run whose record shows it.
 +--------+----------+----------------------------------------------+----------------------------------------------+----------------+------------------+
 | F4     | Minor    | The far way's result travels about 2.2 mm to | The figure is corrected (section 14.3).      | Fixed in the   | Run 6 timing     |
 |        |          | the hit select, not 1.6 mm.                  |                                              | specification  |                  |
++--------+----------+----------------------------------------------+----------------------------------------------+----------------+------------------+
+| P1     | Serious  | The node forwards a command addressed to it  | The node replaces every byte after the       | Fixed in the   | Every testbench  |
+|        |          | with one cycle of delay, like any packet, so | header with idle, which leaves a void packet | specification  | run checks the   |
+|        |          | the header has gone on before the            | addressed to 0x00 (section 9.2). The         | and            | void packet of   |
+|        |          | destination byte arrives. The node cannot    | controller never sends opcode 11 or 12 to a  | integration    | each command. No |
+|        |          | send idle bytes in place of the whole        | node and discards a packet addressed to 0x00 | notes          | test covers the  |
+|        |          | command as planned, and a controller built   | whose opcode is not REPLY or EVENT (sections |                | controller's     |
+|        |          | to the plan would meet a packet of its own   | 9.1 and 9.2, and the GROUSE-MLE Integration  |                | rules, which are |
+|        |          | command coming back.                         | Notes, section 11).                          |                | taken from       |
+|        |          |                                              |                                              |                | sections 9.1 and |
+|        |          |                                              |                                              |                | 9.2.             |
 +--------+----------+----------------------------------------------+----------------------------------------------+----------------+------------------+
 
 The second review's cases change the learn, sweep, count and mailbox rules.

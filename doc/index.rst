@@ -17,5 +17,6 @@ GROUSE-MLE Block Specification       Function, table and hash, pipeline, learnin
                                      structure, sizes and margins
 GROUSE-MLE Interface Specification   Ports, registers, ring packets, results, events and ordering rules
 GROUSE-MLE Design Review             Review findings with their fixes and the runs that cover them
-GROUSE-MLE Integration Notes         Hand-off views, clocks, port budgets, resets, power pins and scan
+GROUSE-MLE Integration Notes         Hand-off views, clocks, port budgets, resets, power pins, scan and
+                                     the ring controller's rules
 ===================================  ===================================================================

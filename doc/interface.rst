@@ -61,8 +61,8 @@ can rise or fall in any cycle.
 initialisation has ended it follows the slot wheel of the Block
 Specification, section 3.1. It is high only in a cycle that ends at an even
 edge of the wheel, so at most one request is accepted in any two cycles. It
-is high in every request pair, and in a background pair only when no
-background work is pending.
+is high in every request pair. In a background pair it is high exactly when
+no background work is pending, a decision that is registered.
 
 1.3 Result
 ----------
@@ -201,8 +201,11 @@ Status  Name          Cause
 2       bad command   An opcode other than 1 to 10, or a length that does not match the opcode
 ======  ============  ===========================================================================
 
-Busy during initialisation applies to every command except REG_WRITE and
-REG_READ, which are carried out. Busy for flush slots applies to FLUSH alone.
+After a core reset every command is answered busy until the command mailbox
+is up again, which is within 64 core cycles after ``rst_n`` rises. From then
+on REG_WRITE and REG_READ are carried out, also during the initialisation,
+while every other command is answered busy until the initialisation has
+ended. Busy for flush slots applies to FLUSH alone.
 A command answered busy or bad has no effect. The data bytes of a reply with
 status ok are listed below, and a reply with any other status has none.
 
@@ -262,7 +265,8 @@ increments.
 
 This section gives the outcome wherever two requests can meet on one address
 or resource. Where the order is free, a testbench must accept either order,
-and the outcome is one of the orders, never a mixture.
+and the outcome is one of the orders, never a mixture, except for the two
+lookups of one request against a flush by id (section 4.4).
 
 4.1 Lookup Against a Learn of the Same Key
 ------------------------------------------
@@ -285,10 +289,13 @@ When two frames carry the same source key, the learn of the earlier frame is
 written and the learn of the later frame is dropped and counted in
 LEARN_DROPPED, provided the later frame read the table before the earlier
 learn was written. A later frame that reads after the write sees the new
-entry and refreshes or moves it. The table therefore never holds two
-unmasked copies of one key, and the count rises by one for one new key. If
-the learn of the earlier frame was refused, the later learn is handled on
-its own.
+entry and refreshes or moves it. A move whose learn enters within 6 edges of
+the write is still dropped (Block Specification, section 5.3). The table
+therefore never holds two unmasked copies of one key, and the count rises by
+one for one new key. If the earlier learn was refused before the later one
+entered the learn unit, the later learn is handled on its own. A later learn
+that enters while the earlier one still waits in the queue is dropped, even
+if the earlier one is then refused.
 
 Two learns of different keys can pick the same free position. The first to
 be written marks the position, and the other is dropped, so the next frame
@@ -315,7 +322,11 @@ to learn, and a learn whose id becomes the id of an active flush before its
 write is dropped at its write slot. After acceptance, therefore, no learn
 writes an entry with the flushed id. Every lookup accepted after the ok reply
 has left the node sees the flushed entries masked, and for lookups accepted
-between the arrival of the command and its reply the order is free.
+between the arrival of the command and its reply the order is free. A flush
+by id masks each lookup with the slot state at its own compare (Block
+Specification, sections 3.2 and 17.5). A request accepted just before the
+flush's acceptance edge can therefore see its source masked and its
+destination not, and the reverse can happen when the flush retires.
 
 A host that moves from a flushed pseudowire to another id is not moved in
 place, because its old entry reads as a miss and is not free. It is
@@ -393,11 +404,13 @@ request is accepted in a cycle after that which ends at an even edge of the
 wheel.
 
 On the ring, the node answers busy to every command while the core side is
-in reset. A command that was outstanding when the reset was asserted gets no
-reply, and the controller detects this by its own timeout. A packet that the
-node has started to send is sent in full. An event still in the response
-mailbox is lost and is not counted in EVENT_LOST. The ring keeps forwarding
-foreign packets throughout.
+in reset. The node learns of the reset through a synchroniser, so a command
+that reaches the node within 4 ring cycles after ``rst_n`` falls can be taken
+as outstanding, and then gets no reply. A command that was outstanding when
+the reset was asserted gets no reply, and the controller detects this by its
+own timeout. A packet that the node has started to send is sent in full. An
+event still in the response mailbox is lost and is not counted in
+EVENT_LOST. The ring keeps forwarding foreign packets throughout.
 
 4.10 Ring Reset
 ---------------

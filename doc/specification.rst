@@ -128,17 +128,17 @@ in the cycle their data appears.
 
 A MAC-table entry is 64 bits wide, with the fields below.
 
-=======  ==========================================================
+=======  ==============================================================================
 Bits     Field
-=======  ==========================================================
+=======  ==============================================================================
 45:0     Tag
 54:46    Id of the port or pseudowire behind which the MAC was seen
 55       Valid
 56       Static
 58:57    Age
-62:59    Spare, written 0
+62:59    Spare, written 0 by every learn write and left unchanged by a sweep age change
 63       Parity, even over all 64 bits (the XOR of bits 63:0 is 0)
-=======  ==========================================================
+=======  ==============================================================================
 
 For example, tag 004004488cd1 learned on id 5 is stored as
 0x0681_4040_0448_8CD1 (valid, dynamic, age 3, parity bit 0).
@@ -221,8 +221,8 @@ for its source read.
 A wheel of 10 pairs gives pairs 2, 5 and 8 to background work and the other
 7 to requests. In a request pair ``req_ready`` is high, and if no request is
 accepted the two slots become background slots. In a background pair
-``req_ready`` is high only when no background work is pending, a decision that
-is registered. When the sweep and other background work (learn writes and
+``req_ready`` is high exactly when no background work is pending, a decision
+that is registered. When the sweep and other background work (learn writes and
 configuration access) are both pending, background slots alternate between
 them, sweep first. Learn writes and configuration access alternate between
 themselves, configuration first. A slot that its owner does not use goes to
@@ -321,8 +321,10 @@ Miss, no way free                        Refused.
 Free ways are judged at the source read. Only a refresh of an age below 3,
 a move and an insert write the table, and only these pass through the learn
 queue. The queue holds 4 learns, and one more can be in the write stage that
-follows it. An insert is refused when the count unit refuses the increment
-(section 6).
+follows it. An insert asks the count unit for its increment when it reaches
+the head of the queue and keeps its place until the answer. It is refused
+when the count unit refuses the increment (section 6). The time from E6 to
+the write of a learn is not bounded.
 
 A learn entering the learn unit is checked in the order below, and the first
 check that applies gives the result.
@@ -438,13 +440,17 @@ at once if it is idle, or joins the pass that is running, and it retires
 after 512 rows. Rows that the sweep covers only for flushes are not aged.
 
 The aging timer counts in steps of 1,024 cycles. When it reaches the value of
-AGE_INTERVAL it starts an aging pass and counts again from 0, and if a pass
-is still running then, the next pass starts when it ends. The timer is held
-at 0 while AGE_INTERVAL is 0 and during initialisation. Apart from that, a
-write of AGE_INTERVAL changes only the value that the timer is compared
-with. It does not restart the timer, and a running pass completes. If the
-timer has already passed the new value, the next pass starts at the end of
-the current step.
+AGE_INTERVAL it starts an aging pass and counts again from 0, and if an
+aging pass is still running then, the next pass starts when it ends. An
+aging pass that comes due while only flushes run joins their pass at once.
+The timer is held at 0 while AGE_INTERVAL is 0 and during initialisation,
+with its count of cycles within a step, so the first pass starts
+AGE_INTERVAL x 1,024 cycles after the write that turns aging on. Apart from
+that, a write of AGE_INTERVAL changes only the value that the timer is
+compared with. It does not restart the timer, and a running pass completes.
+A write of 0 lets a pass that has already come due run after the running
+one. If the timer has already passed the new value, the next pass starts at
+the end of the current step.
 
 7.2 Entry Rules
 ---------------
@@ -465,7 +471,8 @@ No.  Entry                                                       Action
 The entry parity event carries the instance as tag[45:38], the MAC recovered
 by the inverse hash, and the id field as read. An entry inserted with age 3
 and never refreshed is removed by the fourth aging pass that covers its row,
-which is 3 to 4 aging intervals after its last refresh.
+which is 3 to 4 aging intervals after its last refresh, give or take the
+time of one pass.
 
 7.3 Flush
 ---------
@@ -494,11 +501,12 @@ of EVENT_ENABLE.
 
 Events are stored in a FIFO in the clk domain of EVENT_DEPTH entries. The
 parameter is 8, chosen after the trial synthesis (section 15), and any depth
-from 8 to 24 is accepted. When the FIFO is full an event is still taken from the arbiter,
-then dropped, and EVENT_LOST increments. Learning and the sweep therefore
-never wait on the ring. The ring drains at most one 12-byte event packet
-every 12 ring cycles (about 2.1 M events/s), so a learn burst at table rate
-fills the FIFO and events are lost until it drains.
+from 8 to 24 is accepted. Up to two events more than EVENT_DEPTH can wait in
+the response mailbox and the node. When the FIFO is full an event is still
+taken from the arbiter, then dropped, and EVENT_LOST increments. Learning
+and the sweep therefore never wait on the ring. The ring drains at most one
+12-byte event packet every 12 ring cycles (about 2.1 M events/s), so a learn
+burst at table rate fills the FIFO and events are lost until it drains.
 
 ================
 9. Ring Protocol
@@ -552,17 +560,21 @@ opcode is not REPLY or EVENT, and no node acts on one.
 
 The node starts an insertion of its own packet (a reply or an event) only on
 an idle input byte, never on a header byte, and only when its bypass buffer
-is empty. Bytes that arrive during an insertion enter a 13-byte buffer and
-are forwarded after it, and the added delay drains away in later idle bytes.
+is empty. Packet bytes that arrive during an insertion enter a 13-byte
+buffer and are forwarded after it. Idle bytes are never buffered, so the
+added delay drains away in later idle bytes.
 
-The node keeps one command outstanding. A command that arrives while another
-is outstanding, or while the core side is in reset, is answered busy by the
-node itself. One such busy reply can be pending, and further commands that
-arrive meanwhile are dropped without a reply and are not carried out. The
-node gives up its outstanding command when it sees the core side go down. A
-reply from the core that does not match the sequence number of an
-outstanding command is dropped, for example one that crossed while the core
-was being reset.
+The node keeps one command outstanding, and a command is outstanding until
+its reply starts to leave the node. A command that arrives while another is
+outstanding, or while the node sees the core side down, is answered busy by
+the node itself. One such busy reply can be pending. Further commands that
+would be answered busy meanwhile are dropped without a reply and are not
+carried out, and a command that arrives when none is outstanding and the
+core side is up is carried out. When a busy reply and the outstanding
+command's reply both wait, the busy reply is sent first. The node gives up
+its outstanding command when it sees the core side go down. A reply from the
+core that does not match the sequence number of an outstanding command is
+dropped, for example one that crossed while the core was being reset.
 
 After a ring reset the node drives idle on ``ring_out`` and parses nothing
 until it has seen 13 consecutive idle bytes, the length of the longest
@@ -596,14 +608,16 @@ held low.
 
 Clock gates are latch-based integrated cells (sg13g2_slgcp_1) that synthesis
 inserts on register groups of 4 bits or more sharing an enable. They are not
-instantiated in the RTL, and macro clocks are never gated. The latch subjects
-the enable to a clock-gating check against the gate's clock, with setup
-before the rising edge and hold until the end of the high phase, as
-described in section 3 of "ICG insertion: clock gating at synthesis, enable
-timing and latch-based gating verification". The check counts at both the
-slow and the fast corner. The test enable of every gate (SCE) is tied to ``scan_en``,
-so the gate is held open in shift and every flop behind it stays in its
-chain, following section 5 of the same article.
+instantiated in the RTL, and macro clocks are never gated. The enable is
+subject to a clock-gating check against the gate's clock, as described in
+section 3 of "ICG insertion: clock gating at synthesis, enable timing and
+latch-based gating verification". The check is made with the arcs of the
+cell's Liberty, which give setup and hold at the rising edge of CLK and none
+at the falling edge. The latch holds the enable through the high phase. The
+check counts at both the slow and the fast corner. The test enable of every
+gate (SCE) is tied to ``scan_en``, so the gate is held open in shift and
+every flop behind it stays in its chain, following section 5 of the same
+article.
 
 10.2 Resets
 -----------
@@ -825,6 +839,11 @@ operations of 2 cycles, so a pass needs 512 x 16 = 8,192 cycles, or 71.2 us.
 Removals are served before increments during a pass, so learns do not stretch
 it. A pass therefore ends within 72 us at full lookup load, against the
 limit of 100 us, measured per coverage from its start to its end.
+
+The sweep has one row open at a time, from its read to its write-back, and
+takes no more slots when nothing else waits for them. A pass therefore takes
+about 3,100 cycles at idle and about 59 us at full lookup load, whether or
+not other background work is pending.
 
 14.3 Timing Budgets
 -------------------

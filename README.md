@@ -37,6 +37,13 @@ the row says otherwise. Run 11 repeats every figure of the release run
 (run 10) exactly, and run 15 (release 1.1, commit 819f457) repeats run 11's. The flow's own report on
 the final database gives the same setup figure and hold within 1 ps.
 
+Every slack figure and the three timing models rest on revision 0.1.3 of
+the kit's standard-cell Liberty, the copy in the installed flow that the
+sign-off command times with. The kit installs revision 0.1.4, which puts the
+worst setup path of run 6's final database 0.094 ns later (-2.850 ns against
+-2.756 ns with its SPEF, run 7's record), more than the release's setup
+margin of 0.079 ns.
+
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Lookup rate, workload | at least 35.7 Mpps | 42.02 Mpps | runs 10 and 11, bench workload |
