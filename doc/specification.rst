@@ -494,10 +494,22 @@ of an id that is already active takes a second slot.
 
 The learn unit, the sweep and the count unit post events of 68 bits
 (type[2:0], instance[7:0], mac[47:0], id[8:0]) through one arbiter with fixed
-priority, sweep first, then learn, then count. The event types are learn,
-move, age, flush-done, entry parity and count parity, and their fields are
-defined in the GROUSE-MLE Interface Specification, together with the effect
-of EVENT_ENABLE.
+priority, sweep first, then learn, then count. The arbiter takes one event
+in each cycle. The event types are learn, move, age, flush-done, entry parity
+and count parity, and their fields are defined in the GROUSE-MLE Interface
+Specification, together with the effect of EVENT_ENABLE.
+
+The sweep holds the events of two rows. The events of one row are offered
+while those of the row after it wait, so the sweep reads a row while the
+events of the row before it are offered. A row is read only when the events
+of the row before it have moved up to be offered. A retired flush's
+flush-done event is offered after the events of its last row and before
+those of any later row, and the next row is read after it. The count unit
+holds up to 16 count parity events, and the MAC and id of up to 2 of them
+that come from learns. It starts an operation only when it has a place for
+the event of that operation and for those of the operations ahead of it, and
+a learn's operation only when it also has a place for the learn's MAC and
+id.
 
 Events are stored in a FIFO in the clk domain of EVENT_DEPTH entries. The
 parameter is 8, chosen after the trial synthesis (section 15), and any depth
@@ -833,17 +845,27 @@ inside the limit of 8 cycles.
 ---------------
 
 A pass covers 512 rows at two table slots each, 1,024 slots, which take
-1,024 / 17.25 M = 59.4 us at saturation. The count unit is the other bound. In
-the worst case a row removes 8 entries of 8 different instances, which is 8
-operations of 2 cycles, so a pass needs 512 x 16 = 8,192 cycles, or 71.2 us.
-Removals are served before increments during a pass, so learns do not stretch
-it. A pass therefore ends within 72 us at full lookup load, against the
-limit of 100 us, measured per coverage from its start to its end.
+1,024 / 17.25 M = 59.4 us at saturation. Two more terms bound the time of a
+row. In the worst case a row removes 8 entries of 8 different instances,
+which is 8 count operations of 2 cycles, or 16 cycles. A row also posts at
+most 8 sweep events (age or entry parity) and, when its count words have bad
+parity, 8 count parity events, which the arbiter takes in 16 cycles. The
+sweep reads the next row while a row's events are offered, and the count
+unit has a place for the count parity events of a whole row (section 8), so
+these terms overlap and a row needs at most 16 cycles. A pass therefore
+needs 512 x 16 = 8,192 cycles, or 71.2 us, and a few cycles more to start
+and end. Removals are served before increments during a pass, so learns do
+not stretch it. A pass therefore ends within 72 us at full lookup load,
+against the limit of 100 us, measured per coverage from its start to its
+end. Learn and move events go ahead of count parity events at the arbiter,
+so while learns post events a pass whose count words have bad parity can
+take longer.
 
 The sweep has one row open at a time, from its read to its write-back, and
-takes no more slots when nothing else waits for them. A pass therefore takes
-about 3,100 cycles at idle and about 59 us at full lookup load, whether or
-not other background work is pending.
+takes no more slots when nothing else waits for them. A pass whose rows
+remove nothing and post no events therefore takes about 3,100 cycles at idle
+and about 59 us at full lookup load, whether or not other background work is
+pending. The bound above applies to every pass.
 
 14.3 Timing Budgets
 -------------------
@@ -1101,8 +1123,8 @@ No.  Entry                                                       Action
 
 Aging therefore applies only to entries that no flush takes. The removals
 of one row are merged by instance into one decrement, as in the release. A
-row still removes at most 8 entries, so the bound of 71.2 us per pass in
-section 14.2 is unchanged.
+row still removes at most 8 entries and posts no more events, so the bound
+of 71.2 us per pass in section 14.2 is unchanged.
 
 17.8 Flush-Done Event
 ---------------------

@@ -1004,7 +1004,7 @@ diff -ru a/rtl/mle_sweep.sv b/rtl/mle_sweep.sv
      output logic [3:0][9:0]  flush_rows_left,
      output logic             sweep_running,
      output logic             aging_running,
-@@ -190,7 +200,11 @@
+@@ -194,7 +204,11 @@
        age     = entry[58:57];
        flushed = 1'b0;
        for (int slot = 0; slot < 4; slot++) begin
@@ -1017,7 +1017,7 @@ diff -ru a/rtl/mle_sweep.sv b/rtl/mle_sweep.sv
            flushed = 1'b1;
          end
        end
-@@ -399,7 +413,9 @@
+@@ -430,7 +444,9 @@
        ev_sweep_data <= {select_parity ? EVENT_ENTRY_PARITY : EVENT_AGE,
                          select_tag[45:38], select_tag[37:0], select_key_low, select_id};
      end else if (event_done_load) begin
@@ -1028,7 +1028,7 @@ diff -ru a/rtl/mle_sweep.sv b/rtl/mle_sweep.sv
      end
    end
  
-@@ -408,7 +424,6 @@
+@@ -439,7 +455,6 @@
    // ==========================================================================
    logic       aging_finish;
    logic [3:0] flush_finish;
@@ -1036,7 +1036,7 @@ diff -ru a/rtl/mle_sweep.sv b/rtl/mle_sweep.sv
    logic [3:0] slot_free;
    logic [1:0] free_slot;
    logic       free_found;
-@@ -446,7 +461,10 @@
+@@ -477,7 +492,10 @@
          flush_active_next[slot] = flush_active[slot];
        end
  
@@ -1048,7 +1048,7 @@ diff -ru a/rtl/mle_sweep.sv b/rtl/mle_sweep.sv
      end
    end
  
-@@ -478,6 +496,9 @@
+@@ -509,6 +527,9 @@
      if (!rst_n) begin
        flush_active       <= 4'd0;
        flush_id           <= '0;
@@ -1058,7 +1058,7 @@ diff -ru a/rtl/mle_sweep.sv b/rtl/mle_sweep.sv
        flush_rows_left    <= '0;
        flush_done_pending <= 4'd0;
        flush_cmd_done     <= 1'b0;
-@@ -486,8 +507,11 @@
+@@ -517,8 +538,11 @@
        flush_cmd_done     <= flush_cmd_valid;
        flush_cmd_accepted <= flush_cmd_valid & free_found;
  

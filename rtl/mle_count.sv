@@ -69,8 +69,13 @@ module mle_count (
   // ==========================================================================
   // Reads start every second cycle and writes fall in the cycles between.
   // The single port never sees a read and a write on one edge.
+  localparam int EVENT_SLOTS       = 16;
+  localparam int LEARN_EVENT_SLOTS = 2;
+
   logic        slot_phase;
-  logic [1:0]  event_count;
+  logic [4:0]  event_count;
+  logic [1:0]  learn_event_count;
+  logic        learn_event_room;
   logic        access_valid;
   logic        event_room;
   logic        slot_open;
@@ -84,14 +89,18 @@ module mle_count (
   end
 
   // A granted operation may still post a parity event. The buffer keeps a
-  // place for every operation that has not reached the modify stage.
-  assign event_room = (event_count == 2'd0) | ((event_count == 2'd1) & ~access_valid);
+  // place for every operation that has not reached the modify stage. Its 16
+  // places hold the events of the decrements that run while the sweep's own
+  // events fill the arbiter, so a decrement never waits for one. Only a learn
+  // also needs a place for its MAC and id, and one learn runs at a time.
+  assign event_room       = ({4'd0, access_valid} + event_count) < 5'(EVENT_SLOTS);
+  assign learn_event_room = learn_event_count < 2'(LEARN_EVENT_SLOTS);
 
   assign slot_open = slot_phase & ~init_busy & event_room;
 
   assign cnt_sweep_ready = slot_open;
   assign cnt_cfg_ready   = slot_open & ~cnt_sweep_valid;
-  assign cnt_learn_ready = slot_open & ~cnt_sweep_valid & ~cnt_cfg_valid;
+  assign cnt_learn_ready = slot_open & ~cnt_sweep_valid & ~cnt_cfg_valid & learn_event_room;
 
   // ==========================================================================
   // Request select
@@ -417,43 +426,69 @@ module mle_count (
   // ==========================================================================
   // Parity events
   // ==========================================================================
-  // The learn holds its request on the port until it sees done. Its MAC and
-  // id are still valid when the event is built.
+  // Events wait in order as an instance and a learn flag. A learn's MAC and
+  // id wait beside them in a store of their own. The learn holds its request
+  // on the port until it sees done, so both are still valid when stored.
   logic        event_push;
   logic        event_pop;
-  logic [67:0] event_new;
-  logic [67:0] event_second;
+  logic        learn_push;
+  logic        learn_pop;
+  logic [3:0]  event_write_pointer;
+  logic [3:0]  event_read_pointer;
+  logic [8:0]  event_store [EVENT_SLOTS];
+  logic        learn_write_pointer;
+  logic        learn_read_pointer;
+  logic [56:0] learn_store [LEARN_EVENT_SLOTS];
+  logic        head_learn;
+  logic [7:0]  head_instance;
 
   assign event_push = modify_valid & modify_fault;
   assign event_pop  = ev_count_valid & ev_count_ready;
-
-  always_comb begin
-    event_new = {EVENT_COUNT_PARITY, modify_instance, 48'd0, 9'd0};
-    if (modify_source == SOURCE_LEARN) begin
-      event_new = {EVENT_COUNT_PARITY, modify_instance, cnt_learn_key[47:0], cnt_learn_id};
-    end
-  end
+  assign learn_push = event_push & (modify_source == SOURCE_LEARN);
+  assign learn_pop  = event_pop & head_learn;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_count <= 2'd0;
+      event_count         <= 5'd0;
+      event_write_pointer <= 4'd0;
+      event_read_pointer  <= 4'd0;
+      learn_event_count   <= 2'd0;
+      learn_write_pointer <= 1'b0;
+      learn_read_pointer  <= 1'b0;
     end else begin
-      event_count <= event_count + {1'b0, event_push} - {1'b0, event_pop};
+      event_count       <= event_count + {4'd0, event_push} - {4'd0, event_pop};
+      learn_event_count <= learn_event_count + {1'b0, learn_push} - {1'b0, learn_pop};
+      if (event_push) begin
+        event_write_pointer <= event_write_pointer + 4'd1;
+      end
+      if (event_pop) begin
+        event_read_pointer <= event_read_pointer + 4'd1;
+      end
+      if (learn_push) begin
+        learn_write_pointer <= ~learn_write_pointer;
+      end
+      if (learn_pop) begin
+        learn_read_pointer <= ~learn_read_pointer;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (event_pop | (event_push & (event_count == 2'd0))) begin
-      ev_count_data <= (event_pop & (event_count == 2'd2)) ? event_second : event_new;
+    if (event_push) begin
+      event_store[event_write_pointer] <= {modify_source == SOURCE_LEARN, modify_instance};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (event_push & (event_count != 2'd0)) begin
-      event_second <= event_new;
+    if (learn_push) begin
+      learn_store[learn_write_pointer] <= {cnt_learn_key[47:0], cnt_learn_id};
     end
   end
 
-  assign ev_count_valid = (event_count != 2'd0);
+  assign {head_learn, head_instance} = event_store[event_read_pointer];
+
+  assign ev_count_valid = (event_count != 5'd0);
+  assign ev_count_data  = head_learn ? {EVENT_COUNT_PARITY, head_instance, learn_store[learn_read_pointer]}
+                                     : {EVENT_COUNT_PARITY, head_instance, 57'd0};
 
 endmodule

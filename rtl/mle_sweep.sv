@@ -78,6 +78,7 @@ module mle_sweep (
 
   // row results
   logic [7:0]        event_pending;
+  logic [7:0]        offer_pending;
   logic [7:0]        event_parity;
   logic [7:0]        decrement_pending;
   logic [7:0][45:0]  entry_tag;
@@ -120,7 +121,10 @@ module mle_sweep (
   logic read_fire;
   logic write_fire;
 
-  assign work_left      = (event_pending != 8'd0) | (decrement_pending != 8'd0);
+  // A retired flush holds the next read until its done event is offered, so
+  // that the event stays ahead of the events of later rows.
+  assign work_left      = (event_pending != 8'd0) | (decrement_pending != 8'd0)
+                        | (flush_done_pending != 4'd0);
   assign sweep_rd_valid = (state == STATE_IDLE) & ~init_busy & ~work_left
                         & (aging_active | (flush_active != 4'd0));
   assign sweep_rd_row   = row_pointer;
@@ -316,6 +320,25 @@ module mle_sweep (
   // ==========================================================================
   // Events
   // ==========================================================================
+  // A row's events move to a second buffer and are offered from there, so
+  // the next row can be read while they are offered.
+  logic [7:0]        offer_parity;
+  logic [7:0][45:0]  offer_tag;
+  logic [7:0][8:0]   offer_id;
+  logic [8:0]        offer_row;
+  logic              event_move;
+
+  assign event_move = (event_pending != 8'd0) & (offer_pending == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (event_move) begin
+      offer_parity <= event_parity;
+      offer_tag    <= entry_tag;
+      offer_id     <= entry_id;
+      offer_row    <= row_current;
+    end
+  end
+
   logic [2:0]  event_first;
   logic [1:0]  done_first;
   logic        event_open;
@@ -335,7 +358,7 @@ module mle_sweep (
   always_comb begin
     event_first = 3'd7;
     for (int p = 6; p >= 0; p--) begin
-      if (event_pending[p]) begin
+      if (offer_pending[p]) begin
         event_first = 3'(p);
       end
     end
@@ -352,19 +375,27 @@ module mle_sweep (
   // cycle of event latency but keeps the priority select and the hash apart.
   assign event_open       = ~ev_sweep_valid | ev_sweep_ready;
   assign event_entry_load = event_open & select_valid;
-  assign event_select     = (event_pending != 8'd0) & (~select_valid | event_entry_load);
-  assign event_done_load  = event_open & ~select_valid & (event_pending == 8'd0) & (flush_done_pending != 4'd0);
+  assign event_select     = (offer_pending != 8'd0) & (~select_valid | event_entry_load);
+  assign event_done_load  = event_open & ~select_valid & (offer_pending == 8'd0) & (event_pending == 8'd0)
+                          & (flush_done_pending != 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_pending  <= 8'd0;
+      offer_pending  <= 8'd0;
       select_valid   <= 1'b0;
       ev_sweep_valid <= 1'b0;
     end else begin
       if (sweep_rd_done) begin
         event_pending <= action_event;
+      end else if (event_move) begin
+        event_pending <= 8'd0;
+      end
+
+      if (event_move) begin
+        offer_pending <= event_pending;
       end else if (event_select) begin
-        event_pending[event_first] <= 1'b0;
+        offer_pending[event_first] <= 1'b0;
       end
 
       if (event_select) begin
@@ -383,11 +414,11 @@ module mle_sweep (
 
   always_ff @(posedge clk) begin
     if (event_select) begin
-      select_parity <= event_parity[event_first];
+      select_parity <= offer_parity[event_first];
       select_way    <= event_first[2:1];
-      select_index  <= {event_first[0], row_current};
-      select_tag    <= entry_tag[event_first];
-      select_id     <= entry_id[event_first];
+      select_index  <= {event_first[0], offer_row};
+      select_tag    <= offer_tag[event_first];
+      select_id     <= offer_id[event_first];
     end
   end
 
