@@ -17,8 +17,6 @@ set_clock_uncertainty -hold  0.05 [get_clocks {clk ring_clk}]
 # ----------------------------------------------------------------------------
 # test_mode high bypasses both reset synchronisers and disables every macro
 set_case_analysis 1 [get_ports test_mode]
-# scan_en high selects the scan data pin of every flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -104,3 +102,15 @@ set_input_delay  {*}$ring_clock -max 16.0 [get_ports {scan_in[7]}]
 set_input_delay  {*}$ring_clock -min 0.0  [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_clock -max 16.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_clock -min 0.0  [get_ports {scan_out[7]}]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# scan_en is high through each shift and falls for each capture, so it is
+# timed like a scan input. It reaches the SE pin of every scan flop and the
+# SCE pin of every clock gate in both domains.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_clock -max 16.0 $scan_enable
+set_input_delay {*}$core_clock -min 0.0  $scan_enable
+set_input_delay {*}$ring_clock -max 16.0 -add_delay $scan_enable
+set_input_delay {*}$ring_clock -min 0.0  -add_delay $scan_enable

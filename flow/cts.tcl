@@ -537,7 +537,7 @@ puts "clock buffers added for fanout: $split"
 # ones.
 read_constraints $::env(SDC_FUNC) 1
 set_repair_limits
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_test_inputs
 estimate_parasitics -placement
 
 repair_design -slew_margin 20 -cap_margin 20

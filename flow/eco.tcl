@@ -98,7 +98,7 @@ if {$::env(ECO_STEP) eq "report"} {
     read_db $build_dir/${eco_output}.odb
     set_wire_models {slow fast}
     read_constraints $::env(SDC_FUNC) 1
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    free_test_inputs
     read_spef -corner slow $build_dir/${eco_output}_slow.spef
     read_spef -corner fast $build_dir/${eco_output}_fast.spef
     set report [open $report_dir/${eco_output}_timing.txt w]
@@ -131,7 +131,7 @@ foreach corner {slow fast} {
 # macro enables 0.7 ns behind (run 10).
 read_constraints $::env(SDC_FUNC) 1
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_test_inputs
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

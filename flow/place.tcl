@@ -245,7 +245,7 @@ if {$::env(PLACE_STEP) eq "detail"} {
 
     # Repair sees scan_en and test_mode as free inputs, so that their nets are
     # buffered and the shift paths are repaired with the functional ones.
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    free_test_inputs
 
     set channels [find_channels]
 

@@ -80,7 +80,7 @@ global_route -congestion_iterations 100 \
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 # Scan paths are repaired with the functional ones, as at placement
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_test_inputs
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20

@@ -118,6 +118,19 @@ proc read_constraints {sdc {clock_tree_built 0}} {
     read_sdc $sdc
 }
 
+# Scan and test inputs during repair
+# Repair sees scan_en and test_mode as free inputs, so that their nets are
+# buffered and the shift paths are repaired with the functional ones.
+# scan_en also gets the shift mode's earliest arrival, so that its hold at
+# the scan flops and clock gates is repaired. Its latest arrival is left to
+# the shift mode's 40 ns period.
+proc free_test_inputs {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set scan_enable [get_ports scan_en]
+    set_input_delay -min 0.0 {*}[at_mean_arrival clk] $scan_enable
+    set_input_delay -min 0.0 {*}[at_mean_arrival ring_clk] -add_delay $scan_enable
+}
+
 # Electrical limits for repair
 # Repair works to 60% of the Liberty's maximum transition (2.507 ns at the
 # slow corner) and to its fanout limit of 8. Every repair_design also keeps

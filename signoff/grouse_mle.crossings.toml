@@ -65,7 +65,10 @@ reason = "reset bypass in test mode, held inactive by the tester through shift"
 # Test controls
 # ----------------------------------------------------------------------------
 
+# scan_en is held at 0 in func. In shift it falls for each capture and rises
+# for the next shift, and the shift constraints time it as an input of both
+# clocks, so it is no asynchronous input there.
 [[crossing]]
 scheme = "static"
-from   = ["scan_en", "test_mode"]
+from   = ["test_mode"]
 reason = "set by the tester before a pattern and held through it, constant in each mode by case analysis"
