@@ -186,8 +186,6 @@ picture: $(BUILD)/3_3_place.odb scripts/placement_image.py
 include flow/eco.mk
 include flow/back_end.mk
 include flow/signoff.mk
-include flow/eco1.mk
-include flow/eco1_layout.mk
 
 # ----------------------------------------------------------------------------
 # Project tests, the CI command

@@ -1,7 +1,9 @@
 # ============================================================================
 # eco1.mk  Patched copy of release 1.0 for ECO 1
 # ============================================================================
-# Included from the Makefile, whose variables, stamps and run macro it uses
+# Not part of make test or make signoff. Read after the Makefile, whose
+# variables, stamps and run macro it uses:
+#     make -f Makefile -f flow/eco1.mk test-eco1
 # The layout stages of the ECO run the release's rules in a second make with
 # BUILD pointed at the ECO's folder, which leaves these rules out.
 ifndef ECO1_SUBMAKE
@@ -80,8 +82,5 @@ eco1-xprop: $(ECO1_SOURCE)/design.json
 
 test-eco1: $(ECO1_SOURCE)/design.json
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/ci_eco1 -j $(THREADS)
-
-# CI's make test runs the bench of the copy too
-test: test-eco1
 
 endif

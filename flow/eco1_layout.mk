@@ -1,7 +1,8 @@
 # ============================================================================
 # eco1_layout.mk  ECO 1 on release 1.0's final database
 # ============================================================================
-# Included from the Makefile after flow/eco1.mk. The patch stage is written
+# Runs on release 1.0's database at commit 7933216, where the Makefile
+# includes it after flow/eco1.mk. The patch stage is written
 # here. The repair rounds, the final database, the GDS and the views are the
 # release's own rules, run by a second make with BUILD pointed at the ECO's
 # build folder and the patched database as the first round's input.
