@@ -73,8 +73,8 @@
       "+test=ring_reset",
       "+test=workload",
       "+test=sweep",
-      "+test=row_lock",
-      "+test=test_mode"
+      "+test=sweep_pass",
+      "+test=row_lock"
     ],
     "timescale": "1ns/1ps"
   },

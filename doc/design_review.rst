@@ -239,3 +239,59 @@ The review also checked the points below and found them sound.
 +----------------------------------------------+----------------------------------------------------------------+
 | New FLUSH_SLOT fields                        | Fit bits that read 0 in release 1.0 (section 17.3).            |
 +----------------------------------------------+----------------------------------------------------------------+
+
+=========================
+3. Event Buffer Findings
+=========================
+
+The event buffers of the sweep and the count unit (Block Specification,
+sections 8 and 14.2) were made after the RTL freeze, because S1 below was
+found at full lookup load. The change was reviewed in the same way from the
+requirements, the plan and the change, and its findings are S2 and S3. The
+review worked its cases in a simulation of the RTL with behavioural macro
+models, outside the testbench.
+
++--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
+| Case   | Severity | Failing case                                 | Fix, or reason for none                    | Status           | Covered by             |
++========+==========+==============================================+============================================+==================+========================+
+| S1     | Serious  | Every row holds 8 dynamic entries of 8       | The sweep offers a row's events from a     | Fixed in the RTL | sweep_pass             |
+|        |          | instances, and the 8 count words have bad    | second buffer while it reads the next row, | (run 16).        |                        |
+|        |          | parity. At full lookup load an aging pass    | and the count unit holds the count parity  |                  |                        |
+|        |          | took 125 to 129 us and a flush pass 105 to   | events of a whole row (section 8).         |                  |                        |
+|        |          | 108 us. The next row was read only after the |                                            |                  |                        |
+|        |          | last event of a row was selected, and the    |                                            |                  |                        |
+|        |          | count unit started nothing while a count     |                                            |                  |                        |
+|        |          | parity event waited behind the sweep's       |                                            |                  |                        |
+|        |          | events at the arbiter.                       |                                            |                  |                        |
++--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
+| S2     | Serious  | With 8 places in the count unit's buffer the | 16 places, of which at most 9 were seen in | Fixed in the RTL | sweep_pass measures    |
+|        |          | aging pass of S1 took 8,518 cycles (74.1 us) | use. The same pass then takes 8,178 cycles | (run 16).        | the pass to about      |
+|        |          | against the bound of 8,192 cycles, because   | (71.1 us). A learn's MAC and id wait in a  |                  | 1.5 us. No test holds  |
+|        |          | the age events of two rows held the arbiter  | store of 2 places beside them.             |                  | the pass to 8,192      |
+|        |          | while decrements filled the buffer, and      |                                            |                  | cycles.                |
+|        |          | decrements then waited.                      |                                            |                  |                        |
++--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
+| S3     | Minor    | Section 14.2 gave about 59 us for any pass   | The figure is limited to passes whose rows | Fixed in the     | None, a statement of   |
+|        |          | at full lookup load beside its bound of      | remove nothing and post no events.         | specification    | the specification      |
+|        |          | 71.2 us.                                     |                                            |                  |                        |
++--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
+
+The review also checked the points below and found them sound.
+
++----------------------------------------------+----------------------------------------------------------------+
+| Point                                        | Result                                                         |
++==============================================+================================================================+
+| Reservation in the count unit                | Operations start on alternate cycles, so at a start only the   |
+|                                              | operation in the access stage is not yet counted.              |
++----------------------------------------------+----------------------------------------------------------------+
+| Events lost or repeated                      | None. The aging pass of S1 offered exactly 4,096 age and 4,096 |
+|                                              | count parity events, and PARITY_ERRORS rose by 4,096.          |
++----------------------------------------------+----------------------------------------------------------------+
+| Order of count parity events                 | Kept in the order of their operations, learns and decrements   |
+|                                              | alike.                                                         |
++----------------------------------------------+----------------------------------------------------------------+
+| Flush-done event                             | Offered after the events of its flush's last row and before    |
+|                                              | those of the next, and its slot always frees.                  |
++----------------------------------------------+----------------------------------------------------------------+
+| Core reset                                   | Clears the flags, pointers and counts of both buffers.         |
++----------------------------------------------+----------------------------------------------------------------+

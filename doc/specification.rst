@@ -956,7 +956,10 @@ Core                     2,287.68 x 1,523.34 um
 =======================  ==================
 
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test, and the reason is given in the commit and the run record.
+failing test, and the reason is given in the commit and the run record. The
+event buffers of the sweep and the count unit (section 8) are such a change,
+made for the pass time of section 14.2, and the block was placed and routed
+again from it inside the frozen outline (run 16's record).
 
 ==========================
 17. ECO 1: Instance Flush

@@ -1042,6 +1042,7 @@ module grouse_mle_tb;
     run_script("forward");
     port_table_march();
     single_bit_forwarding();
+    test_mode_writes();
   endtask
 
   task automatic test_learn();
@@ -2131,12 +2132,14 @@ module grouse_mle_tb;
     events.delete();
   endtask
 
-  // Saturating streams of the core_reset, sweep and row_lock runs
+  // Saturating streams of the core_reset, sweep, row_lock and sweep_pass runs
   localparam logic [7:0] SWEEP_INSTANCE = 8'd82;
   localparam logic [8:0] SWEEP_PORT     = 9'd9;
   localparam logic [7:0] LOCK_INSTANCE  = 8'd83;
   localparam logic [8:0] LOCK_FIRST_ID  = 9'h021;
   localparam logic [8:0] LOCK_SECOND_ID = 9'h023;
+  localparam logic [7:0] LOAD_INSTANCE  = 8'hA9;
+  localparam logic [8:0] LOAD_PORT      = 9'h0F8;
 
   int          burst_kind = 0;
   int          burst_serial = 0;
@@ -2168,6 +2171,9 @@ module grouse_mle_tb;
                        CHECK_RULES);
           lock_frames[host]++;
         end
+        4:
+          push_request(LOAD_INSTANCE, random_mac(), random_mac(), LOAD_PORT, 8'(burst_serial), CHECK_EXACT,
+                       make_result(8'(burst_serial), ACTION_FLOOD, LOAD_PORT, 4'd0, 1'b0), '1, 0);
         default: ;
       endcase
       burst_serial++;
@@ -2575,9 +2581,9 @@ module grouse_mle_tb;
     $display("workload: %0d requests, %0d entries after relearning", accepted_count - accepted_start,
              value[25:13]);
     check_counts();
+    $display("workload: flush of 100 retired %0.2f us after the command", pass_us);
     $display("FIGURE mpps %0.2f", mpps);
     $display("FIGURE latency_cycles %0d", longest_latency);
-    $display("FIGURE sweep_pass_us %0.2f", pass_us);
   endtask
 
   // ==========================================================================
@@ -3098,12 +3104,376 @@ module grouse_mle_tb;
   endtask
 
   // ==========================================================================
-  // test_mode
+  // sweep_pass
+  // ==========================================================================
+
+  localparam logic [7:0] PASS_FIRST_INSTANCE = 8'hA0;
+  localparam logic [8:0] PASS_ID             = 9'h0F7;
+  localparam real        PASS_LIMIT_US       = 100.0;
+  localparam int         FILL_GAP            = 6;
+  localparam int         SAMPLE_ROWS [0:3]   = '{0, 137, 300, 511};
+  localparam string      PASS_NAMES [0:4]    = '{"flush", "aging", "flush, bad count parity",
+                                                 "aging, bad count parity", "parity-bad entries"};
+
+  // Position p is way p / 1024, index p % 1024, instance 0xA0 + p / 512
+  logic [55:0] pass_keys [0:4095];
+  bit          pass_unseen [logic [55:0]];
+  real         pass_longest_us = 0.0;
+
+  // Full load check
+  bit     load_watch = 0;
+  longint load_cycles = 0;
+  longint load_accepted = 0;
+  longint load_missed = 0;
+
+  always @(posedge clk)
+    if (load_watch) begin
+      load_cycles++;
+      if (req_ready && req_valid)
+        load_accepted++;
+      if (req_ready && !req_valid)
+        load_missed++;
+    end
+
+  function automatic logic [63:0] pass_entry(int position, logic [1:0] age);
+    return make_entry(pass_keys[position][55:10], PASS_ID, 1'b1, 1'b0, age);
+  endfunction
+
+  function automatic logic [31:0] instance_word(logic [12:0] limit, logic [12:0] count, logic bad_count);
+    return {4'b0, ^count ^ bad_count, ^limit, count, limit};
+  endfunction
+
+  task automatic pass_draw_keys();
+    pass_unseen.delete();
+    for (int position = 0; position < 4096; position++) begin
+      logic [63:0] value;
+      value = random64();
+      pass_keys[position] = inverse_key(position / 1024, 10'(position % 1024),
+                                        {PASS_FIRST_INSTANCE + 8'(position / 512), value[37:0]});
+      pass_unseen[pass_keys[position]] = 1;
+    end
+  endtask
+
+  task automatic expect_sample_rows(input bit filled, input logic [1:0] age, input string what);
+    foreach (SAMPLE_ROWS[number])
+      for (int way = 0; way < 4; way++)
+        for (int bank = 0; bank < 2; bank++) begin
+          int position;
+          position = way * 1024 + bank * 512 + SAMPLE_ROWS[number];
+          expect_entry(way, 10'(position % 1024), filled ? pass_entry(position, age) : 64'h0, what);
+        end
+  endtask
+
+  // The ways are filled in order, so every insert finds the lower ways taken
+  // and lands at its own position. A phase whose count falls short is sent
+  // again, and the keys already held are only refreshed.
+  task automatic pass_fill();
+    logic [31:0] value;
+    int          rounds;
+
+    reg_write(REG_EVENT_ENABLE, 32'h0);
+    reg_write(REG_LEARN_REFUSED, 32'h0);
+    rounds = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      logic [7:0] inst;
+      inst = PASS_FIRST_INSTANCE + 8'(phase);
+      port_write(PASS_ID, make_port_word(4'd0, inst, 1'b1, 1'b1));
+      value = '0;
+      for (int round = 0; round < 4 && value[25:13] != 512; round++) begin
+        for (int position = 512 * phase; position < 512 * phase + 512; position++) begin
+          push_request(inst, pass_keys[position][47:0], 48'h0000_0000_0F70, PASS_ID, 8'(position), CHECK_EXACT,
+                       make_result(8'(position), ACTION_FLOOD, PASS_ID, 4'd0, 1'b0), 24'hFFFFFE, 0);
+          wait_requests_accepted();
+          repeat (FILL_GAP) @(posedge clk);
+        end
+        wait_requests_done();
+        repeat (100) @(posedge clk);
+        inst_read(inst, value);
+        rounds++;
+      end
+      if (value != instance_word(13'd8191, 13'd512, 1'b0))
+        fail($sformatf("instance %02h word %08h after its 512 learns", inst, value));
+    end
+    reg_read(REG_LEARN_REFUSED, value);
+    $display("sweep pass: table filled in %0d rounds of 512 learns, %0d learns refused", rounds, value[15:0]);
+    expect_sample_rows(1, 2'd3, "entry after the fill");
+  endtask
+
+  // Three passes at idle take every entry from age 3 to 0. AGE_INTERVAL goes
+  // to 16 while the third pass runs, because a write after its end could
+  // race with a fourth pass due 4 intervals after the third started.
+  task automatic pass_age_to_zero();
+    logic [31:0] value;
+    int          passes;
+    bit          was_running;
+    longint      start_cycle;
+
+    reg_write(REG_AGE_INTERVAL, 32'd4);
+    passes = 0;
+    was_running = 0;
+    start_cycle = cycle;
+    while (passes < 3 || was_running) begin
+      reg_read(REG_STATUS, value);
+      if (value[2] && !was_running) begin
+        passes++;
+        if (passes == 3)
+          reg_write(REG_AGE_INTERVAL, 32'd16);
+      end
+      was_running = value[2];
+      if (cycle - start_cycle > 100_000) begin
+        fail("three aging passes at idle not seen");
+        return;
+      end
+    end
+    expect_sample_rows(1, 2'd0, "entry after three aging passes");
+  endtask
+
+  // Flush from its ok reply to the first read of its slot as inactive
+  task automatic time_flush_pass(output real pass_us, output real low_us, output real high_us,
+                                 output real step_us);
+    logic [7:0]  status;
+    logic [31:0] value;
+    real         sent_ns;
+    real         ok_ns;
+    real         poll_ns;
+    real         active_ns;
+    int          slot;
+    int          rows_left;
+
+    step_us = 0.0;
+    sent_ns = $realtime;
+    flush_command(PASS_ID, status);
+    ok_ns = $realtime;
+    if (status != STATUS_OK)
+      fail($sformatf("flush of %0d answered %0d", PASS_ID, status));
+    slot = -1;
+    active_ns = ok_ns;
+    for (int index = 0; index < 4 && slot < 0; index++) begin
+      poll_ns = $realtime;
+      reg_read(REG_FLUSH_SLOT0 + 8'(index), value);
+      if (value[31] && value[8:0] == PASS_ID) begin
+        slot = index;
+        active_ns = poll_ns;
+      end
+    end
+    if (slot < 0) begin
+      fail($sformatf("flush of %0d in no slot", PASS_ID));
+      pass_us = 0.0;
+      low_us = 0.0;
+      high_us = 0.0;
+      return;
+    end
+
+    rows_left = 512;
+    do begin
+      poll_ns = $realtime;
+      reg_read(REG_FLUSH_SLOT0 + 8'(slot), value);
+      if (($realtime - poll_ns) / 1000.0 > step_us)
+        step_us = ($realtime - poll_ns) / 1000.0;
+      if (value[31]) begin
+        if (value[8:0] != PASS_ID || value[25:16] == 0 || int'(value[25:16]) > rows_left)
+          fail($sformatf("flush slot %0d reads %08h after %0d rows left", slot, value, rows_left));
+        rows_left = int'(value[25:16]);
+        active_ns = poll_ns;
+      end else if (value != 0)
+        fail($sformatf("inactive flush slot %0d reads %08h", slot, value));
+    end while (value[31] && $realtime - ok_ns < 400_000.0);
+    if (value[31])
+      fail($sformatf("flush of %0d not retired 400 us after its reply", PASS_ID));
+    pass_us = ($realtime - ok_ns) / 1000.0;
+    low_us = (active_ns - ok_ns) / 1000.0;
+    high_us = ($realtime - sent_ns) / 1000.0;
+  endtask
+
+  // Aging pass from the first read of STATUS bit 2 as high to the first as low
+  task automatic time_aging_pass(output real pass_us, output real low_us, output real high_us,
+                                 output real step_us);
+    logic [31:0] value;
+    real         poll_ns;
+    real         low_ns;
+    real         high_ns;
+    real         running_ns;
+    longint      start_cycle;
+
+    step_us = 0.0;
+    start_cycle = cycle;
+    low_ns = $realtime;
+    reg_read(REG_STATUS, value);
+    if (value[2])
+      fail("aging pass running before the load and count words were set");
+    do begin
+      poll_ns = $realtime;
+      reg_read(REG_STATUS, value);
+      if (!value[2])
+        low_ns = poll_ns;
+    end while (!value[2] && cycle - start_cycle < 40_000);
+    if (!value[2]) begin
+      fail("fourth aging pass never started");
+      pass_us = 0.0;
+      low_us = 0.0;
+      high_us = 0.0;
+      return;
+    end
+
+    high_ns = $realtime;
+    running_ns = poll_ns;
+    do begin
+      poll_ns = $realtime;
+      reg_read(REG_STATUS, value);
+      if (($realtime - poll_ns) / 1000.0 > step_us)
+        step_us = ($realtime - poll_ns) / 1000.0;
+      if (value[2])
+        running_ns = poll_ns;
+    end while (value[2] && $realtime - high_ns < 400_000.0);
+    if (value[2])
+      fail("aging pass still running after 400 us");
+    reg_write(REG_AGE_INTERVAL, 32'h0);
+    pass_us = ($realtime - high_ns) / 1000.0;
+    low_us = (running_ns - high_ns) / 1000.0;
+    high_us = ($realtime - low_ns) / 1000.0;
+  endtask
+
+  task automatic wait_events_quiet();
+    longint seen;
+    int     quiet;
+    seen = event_count;
+    quiet = 0;
+    for (int waited = 0; waited < 4000 && quiet < 100; waited++) begin
+      @(posedge ring_clk);
+      quiet = event_count == seen ? quiet + 1 : 0;
+      seen = event_count;
+    end
+  endtask
+
+  // One pass over a full table under full lookup load. Every event the pass
+  // produces is either delivered or counted in EVENT_LOST.
+  task automatic sweep_pass(input string name, input bit aging, input bit bad_counts, input bit bad_entries);
+    logic [63:0] data;
+    logic [31:0] value;
+    logic [31:0] parity_errors;
+    logic [31:0] lost;
+    real         pass_us;
+    real         low_us;
+    real         high_us;
+    real         step_us;
+    real         floor_us;
+    int          produced;
+    int          delivered;
+
+    // table, ages and count words
+    pass_draw_keys();
+    if (bad_entries) begin
+      for (int position = 0; position < 4096; position++) begin
+        logic [63:0] word;
+        word = pass_entry(position, 2'd0);
+        word[63] = ~word[63];
+        mac_write(position / 1024, 10'(position % 1024), word);
+      end
+    end else begin
+      pass_fill();
+      if (aging)
+        pass_age_to_zero();
+    end
+    reg_write(REG_EVENT_ENABLE, 32'h7E);
+    burst_kind = 4;
+    repeat (20) @(posedge clk);
+    load_cycles = 0;
+    load_accepted = 0;
+    load_missed = 0;
+    load_watch = 1;
+    repeat (200) @(posedge clk);
+    if (bad_counts)
+      for (int number = 0; number < 8; number++)
+        expect_ok({OP_COUNT_WRITE, 4'd5}, {PASS_FIRST_INSTANCE + 8'(number), 3'b100, 13'd512, 56'h0}, data);
+    reg_write(REG_PARITY_ERRORS, 32'h0);
+    reg_write(REG_EVENT_LOST, 32'h0);
+    events.delete();
+
+    // timed pass
+    if (aging)
+      time_aging_pass(pass_us, low_us, high_us, step_us);
+    else
+      time_flush_pass(pass_us, low_us, high_us, step_us);
+    repeat (200) @(posedge clk);
+    load_watch = 0;
+    burst_kind = 0;
+    wait_requests_done();
+    $display("sweep pass %s: %0.2f us (between %0.2f and %0.2f us, status read every %0.2f us at most)", name,
+             pass_us, low_us, high_us, step_us);
+    if (pass_us > pass_longest_us)
+      pass_longest_us = pass_us;
+    if (pass_us > PASS_LIMIT_US)
+      fail($sformatf("sweep pass %s took %0.2f us at full lookup load, limit %0.0f us", name, pass_us,
+                     PASS_LIMIT_US));
+    // 1,024 slots cannot pass in less than the 6 background slots of each 20-cycle turn
+    floor_us = 1024.0 * 20.0 / 6.0 * clk_period_ns / 1000.0;
+    if (pass_us < floor_us)
+      fail($sformatf("sweep pass %s took %0.2f us, below %0.2f us at full lookup load", name, pass_us, floor_us));
+    if (load_missed != 0 || load_accepted < load_cycles / 20 * 7)
+      fail($sformatf("%0d requests in %0d cycles, %0d ready cycles without a request", load_accepted, load_cycles,
+                     load_missed));
+
+    // events, counters and counts
+    wait_events_quiet();
+    reg_read(REG_PARITY_ERRORS, parity_errors);
+    reg_read(REG_EVENT_LOST, lost);
+    produced = (aging ? 4096 : 1) + (bad_counts ? 4096 : 0) + (bad_entries ? 4096 : 0);
+    delivered = events.size();
+    foreach (events[number]) begin
+      logic [67:0] event_value;
+      event_value = events[number].value;
+      case (event_value[67:65])
+        EVENT_AGE, EVENT_ENTRY_PARITY:
+          if (event_value[67:65] != (bad_entries ? EVENT_ENTRY_PARITY : EVENT_AGE) || (aging == bad_entries)
+              || event_value[8:0] != PASS_ID || !pass_unseen.exists(event_value[64:9]))
+            fail($sformatf("sweep pass %s: event %s", name, event_text(event_value)));
+          else
+            pass_unseen.delete(event_value[64:9]);
+        EVENT_COUNT_PARITY:
+          if (!bad_counts || event_value[64:60] != PASS_FIRST_INSTANCE[7:3] || event_value[56:0] != 0)
+            fail($sformatf("sweep pass %s: event %s", name, event_text(event_value)));
+        EVENT_FLUSH_DONE:
+          if (aging || event_value != make_event(EVENT_FLUSH_DONE, 8'h00, 48'h0, PASS_ID))
+            fail($sformatf("sweep pass %s: event %s", name, event_text(event_value)));
+        default:
+          fail($sformatf("sweep pass %s: event %s", name, event_text(event_value)));
+      endcase
+    end
+    events.delete();
+    $display("sweep pass %s: PARITY_ERRORS %0d, %0d events delivered, %0d lost, %0d requests in %0d cycles", name,
+             parity_errors, delivered, lost[15:0], load_accepted, load_cycles);
+    if (parity_errors != (bad_counts || bad_entries ? 4096 : 0))
+      fail($sformatf("sweep pass %s: PARITY_ERRORS %08h", name, parity_errors));
+    if (delivered + int'(lost[15:0]) != produced)
+      fail($sformatf("sweep pass %s: %0d events delivered and %0d lost, %0d produced", name, delivered, lost[15:0],
+                     produced));
+    for (int number = 0; number < 8; number++) begin
+      inst_read(PASS_FIRST_INSTANCE + 8'(number), value);
+      if (value != instance_word(13'd8191, bad_counts ? 13'd512 : 13'd0, bad_counts))
+        fail($sformatf("sweep pass %s: instance %02h word %08h", name, PASS_FIRST_INSTANCE + 8'(number), value));
+      if (bad_counts)
+        count_write(PASS_FIRST_INSTANCE + 8'(number), 13'd0);
+    end
+    expect_sample_rows(0, 2'd0, {"entry after the sweep pass ", name});
+  endtask
+
+  task automatic test_sweep_pass();
+    for (int number = 0; number < 8; number++)
+      limit_write(PASS_FIRST_INSTANCE + 8'(number), 13'd8191);
+    port_write(LOAD_PORT, make_port_word(4'd0, LOAD_INSTANCE, 1'b0, 1'b1));
+    for (int kind = 0; kind < 5; kind++)
+      sweep_pass(PASS_NAMES[kind], kind % 2 == 1, kind == 2 || kind == 3, kind == 4);
+    $display("sweep pass: lookups at %0d cycles of latency", longest_latency);
+    $display("FIGURE sweep_pass_us %0.2f", pass_longest_us);
+  endtask
+
+  // ==========================================================================
+  // Writes in test mode
   // ==========================================================================
 
   // Test mode holds every macro enable low, so ring writes made in it leave
   // the three tables as they were
-  task automatic test_test_mode();
+  task automatic test_mode_writes();
     logic [63:0] entries [0:7];
     logic [15:0] ports [1:3];
     logic [31:0] instance_word;
@@ -3198,7 +3568,7 @@ module grouse_mle_tb;
       "workload":      test_workload();
       "sweep":         test_sweep();
       "row_lock":      test_row_lock();
-      "test_mode":     test_test_mode();
+      "sweep_pass":    test_sweep_pass();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     wait_requests_done();
