@@ -259,6 +259,12 @@ EVENT_ENABLE is discarded before the FIFO and is not counted in EVENT_LOST.
 When the FIFO is full, an enabled event is dropped and EVENT_LOST
 increments.
 
+The sweep posts the age and parity events of a row in order of position, a
+row's events after those of the row before it, and a flush-done event after
+the events of its flush's last row and before those of any later row. The
+order of the sweep's events against learn, move and count parity events is
+free.
+
 ===========
 4. Ordering
 ===========
@@ -638,8 +644,9 @@ decrements is free (section 4.5).
 
 The flush-done event follows the last row write-back of its flush, so every
 entry that the flush removes is removed before the event is posted. It
-follows the ok reply of its own command. Its order against other events and
-against replies of other commands is free (section 4.8).
+follows the ok reply of its own command. Against the sweep's age and parity
+events it takes the place of section 3.3, and its order against other
+events and against replies of other commands is free (section 4.8).
 
 5.12 Core Reset
 ---------------

@@ -2142,14 +2142,16 @@ module grouse_mle_tb;
   localparam logic [8:0] LOAD_PORT      = 9'h0F8;
 
   int          burst_kind = 0;
+  int          burst_gap = 1;
   int          burst_serial = 0;
   int          burst_round = 0;
   logic [47:0] burst_targets [0:31];
+  logic [47:0] bank_one_macs [0:15];
   logic [47:0] lock_hosts [0:7];
   int          lock_frames [0:7];
 
   always @(posedge clk) begin
-    if (burst_kind != 0 && pending.size() < 3) begin
+    if (burst_kind != 0 && pending.size() < 3 && cycle % burst_gap == 0) begin
       case (burst_kind)
         1:
           if (burst_serial % 2 == 0)
@@ -2174,6 +2176,10 @@ module grouse_mle_tb;
         4:
           push_request(LOAD_INSTANCE, random_mac(), random_mac(), LOAD_PORT, 8'(burst_serial), CHECK_EXACT,
                        make_result(8'(burst_serial), ACTION_FLOOD, LOAD_PORT, 4'd0, 1'b0), '1, 0);
+        5:
+          push_request(SWEEP_INSTANCE, bank_one_macs[burst_serial % 16], bank_one_macs[(burst_serial + 7) % 16],
+                       SWEEP_PORT, 8'(burst_serial), CHECK_EXACT,
+                       make_result(8'(burst_serial), ACTION_FLOOD, SWEEP_PORT, 4'd0, 1'b0), '1, 0);
         default: ;
       endcase
       burst_serial++;
@@ -2786,6 +2792,8 @@ module grouse_mle_tb;
     check_counts();
     flush_masking();
     sweep_order();
+    retire_order();
+    row_event_fields();
   endtask
 
   // Four flushes at once, each masking hosts in every way and bank. The
@@ -3007,6 +3015,273 @@ module grouse_mle_tb;
     order_trial(first_row, early, 1, age);
     if (age != 3)
       fail($sformatf("learn at offset %0d written ahead of the sweep's first read after a MAC read", early));
+    reg_write(REG_EVENT_ENABLE, 32'h7E);
+  endtask
+
+  // ==========================================================================
+  // Flush retirement in slot 1 and event fields of delayed rows
+  // ==========================================================================
+
+  localparam logic [7:0] RETIRE_INSTANCE = 8'd87;
+  localparam logic [7:0] MARK_INSTANCE   = 8'd88;
+  localparam logic [7:0] FIELD_INSTANCE  = 8'd89;
+  localparam logic [8:0] RETIRE_FIRST    = 9'h0C1;
+  localparam logic [8:0] RETIRE_SECOND   = 9'h0C2;
+  localparam logic [8:0] MARK_ID         = 9'h140;
+  localparam logic [8:0] FIELD_ID        = 9'h150;
+  localparam int         FIELD_ROWS      = 5;
+
+  function automatic bit reads_bank_one(logic [55:0] key);
+    logic [9:0] index;
+    for (int way = 0; way < 4; way++) begin
+      index = hash_index(key, way);
+      if (!index[9])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int event_position(logic [67:0] value);
+    foreach (events[position])
+      if (events[position].value == value)
+        return position;
+    return -1;
+  endfunction
+
+  // A parity-bad entry, whose event is disabled, lengthens the offer of its row
+  task automatic place_filler(input int way, input logic [9:0] index, input logic [7:0] inst);
+    logic [55:0] key;
+    place_entry(way, index, new_tag(inst), MARK_ID, 1'b1, 1'b0, 2'd0, 1, key);
+  endtask
+
+  // The second flush of a pass takes slot 1. Its last row is the last row
+  // that ages out a host of its id before it is accepted, because rows read
+  // after that remove such hosts without an event. That row then gets a burst
+  // of events, so its flush-done event must wait for them and must still come
+  // ahead of the events of the next two rows.
+  task automatic retire_order();
+    int          host_row [logic [55:0]];
+    int          rows [$];
+    logic [55:0] key;
+    logic [67:0] marks [0:2];
+    logic [67:0] expected [0:4];
+    logic [67:0] event_value;
+    logic [31:0] value;
+    logic [7:0]  status;
+    longint      step;
+    longint      start;
+    int          last_row;
+    int          previous;
+    real         retired_ns;
+
+    wait_sweep_idle(400);
+    reg_write(REG_EVENT_ENABLE, 32'h18);
+    reg_write(REG_EVENT_LOST, 32'h0);
+    reg_write(REG_PARITY_ERRORS, 32'h0);
+
+    // one aged-out host of the second flush's id per row
+    for (int row = 0; row < 512; row++) begin
+      place_entry(0, {1'b0, 9'(row)}, new_tag(RETIRE_INSTANCE), RETIRE_SECOND, 1'b1, 1'b0, 2'd0, 0, key);
+      host_row[key] = row;
+    end
+    events.delete();
+
+    // Aging joins the first flush's pass at a step boundary and then runs
+    // pass after pass. The second flush follows it closely, so that only a
+    // few hosts age out ahead of it.
+    step = (cycle - order_origin) / 1024 + 2;
+    start = order_origin + step * 1024;
+    burst_kind = 2;
+    while (cycle < start - 1024 + 64)
+      @(posedge clk);
+    flush_command(RETIRE_FIRST, status);
+    if (status != STATUS_OK)
+      fail($sformatf("flush of %0d answered %0d", RETIRE_FIRST, status));
+    reg_write(REG_AGE_INTERVAL, 32'd1);
+    if (cycle > start - 64)
+      fail($sformatf("AGE_INTERVAL written %0d cycles before the step boundary", start - cycle));
+    while (cycle < start)
+      @(posedge clk);
+    flush_command(RETIRE_SECOND, status);
+    if (status != STATUS_OK)
+      fail($sformatf("flush of %0d answered %0d", RETIRE_SECOND, status));
+    reg_read(REG_FLUSH_SLOT0 + 8'd1, value);
+    if (value != {1'b1, 5'd0, value[25:16], 7'd0, RETIRE_SECOND})
+      fail($sformatf("FLUSH_SLOT1 reads %08h after the second flush", value));
+
+    // last row of the second flush
+    repeat (1200) @(posedge clk);
+    reg_read(REG_EVENT_LOST, value);
+    if (value != 0)
+      fail($sformatf("EVENT_LOST %08h while hosts aged out", value));
+    reg_read(REG_FLUSH_SLOT0 + 8'd1, value);
+    if (!value[31] || value[25:16] > 500)
+      fail($sformatf("FLUSH_SLOT1 reads %08h before the markers are placed", value));
+    foreach (events[position]) begin
+      event_value = events[position].value;
+      if (event_value[67:65] == EVENT_AGE && event_value[8:0] == RETIRE_SECOND && host_row.exists(event_value[64:9]))
+        rows.push_back(host_row[event_value[64:9]]);
+      else
+        fail($sformatf("event %s before the first flush retired", event_text(event_value)));
+    end
+    events.delete();
+    $display("retire order: %0d hosts aged out ahead of the second flush, rows %0d to %0d", rows.size(),
+             rows.size() != 0 ? rows[0] : -1, rows.size() != 0 ? rows[$] : -1);
+    if (rows.size() == 0 || rows.size() > 10) begin
+      fail($sformatf("%0d hosts aged out ahead of the second flush, expected 1 to 10", rows.size()));
+      burst_kind = 0;
+      return;
+    end
+    previous = rows[0];
+    foreach (rows[number])
+      if (number != 0) begin
+        if (rows[number] != (previous + 1) % 512)
+          fail($sformatf("host of row %0d aged out after row %0d", rows[number], previous));
+        previous = rows[number];
+      end
+    last_row = rows[$];
+
+    // event burst in the last row, markers in the next two
+    for (int position = 0; position < 8; position++)
+      if (position != 5)
+        place_filler(position / 2, {1'(position % 2), 9'(last_row)}, MARK_INSTANCE);
+    for (int number = 0; number < 3; number++) begin
+      place_entry(2, {1'b1, 9'((last_row + number) % 512)}, new_tag(MARK_INSTANCE), MARK_ID + 9'(number), 1'b1,
+                  1'b0, 2'd0, 0, key);
+      marks[number] = make_event(EVENT_AGE, MARK_INSTANCE, key[47:0], MARK_ID + 9'(number));
+    end
+    reg_read(REG_FLUSH_SLOT0 + 8'd1, value);
+    if (!value[31] || value[25:16] < 16)
+      fail($sformatf("FLUSH_SLOT1 reads %08h once the markers are placed", value));
+
+    // The last rows are swept at idle, where the next read follows soonest.
+    burst_kind = 0;
+    wait_requests_done();
+    wait_flush_retired(RETIRE_SECOND, 400, retired_ns);
+    repeat (2000) @(posedge clk);
+    expected[0] = make_event(EVENT_FLUSH_DONE, 8'h00, 48'h0, RETIRE_FIRST);
+    expected[1] = marks[0];
+    expected[2] = make_event(EVENT_FLUSH_DONE, 8'h00, 48'h0, RETIRE_SECOND);
+    expected[3] = marks[1];
+    expected[4] = marks[2];
+    previous = -1;
+    foreach (expected[number]) begin
+      int position;
+      position = event_position(expected[number]);
+      if (position < 0)
+        fail($sformatf("event not received: %s", event_text(expected[number])));
+      else if (position < previous)
+        fail($sformatf("event %s delivered ahead of %s", event_text(expected[number]),
+                       event_text(events[previous].value)));
+      else
+        previous = position;
+    end
+    foreach (events[position]) begin
+      bit known;
+      known = 0;
+      foreach (expected[number])
+        known |= events[position].value == expected[number];
+      if (!known)
+        fail($sformatf("unexpected event: %s", event_text(events[position].value)));
+    end
+    events.delete();
+
+    // slots free again
+    reg_write(REG_AGE_INTERVAL, 32'd0);
+    for (int slot = 0; slot < 4; slot++) begin
+      reg_read(REG_FLUSH_SLOT0 + 8'(slot), value);
+      if (value != 0)
+        fail($sformatf("FLUSH_SLOT%0d reads %08h after both flushes retired", slot, value));
+    end
+    flush_command(RETIRE_FIRST, status);
+    if (status != STATUS_OK)
+      fail($sformatf("flush of %0d answered %0d", RETIRE_FIRST, status));
+    flush_command(RETIRE_SECOND, status);
+    if (status != STATUS_OK)
+      fail($sformatf("flush of %0d answered %0d", RETIRE_SECOND, status));
+    for (int slot = 0; slot < 2; slot++) begin
+      reg_read(REG_FLUSH_SLOT0 + 8'(slot), value);
+      if (!value[31] || value[8:0] != (slot == 0 ? RETIRE_FIRST : RETIRE_SECOND))
+        fail($sformatf("FLUSH_SLOT%0d reads %08h after two flushes into free slots", slot, value));
+    end
+    wait_flush_retired(RETIRE_SECOND, 400, retired_ns);
+    wait_sweep_idle(400);
+    expect_events_exactly('{make_event(EVENT_FLUSH_DONE, 8'h00, 48'h0, RETIRE_FIRST),
+                            make_event(EVENT_FLUSH_DONE, 8'h00, 48'h0, RETIRE_SECOND)}, 2000);
+    reg_read(REG_EVENT_LOST, value);
+    if (value != 0)
+      fail($sformatf("EVENT_LOST %08h after the flushes", value));
+    reg_read(REG_PARITY_ERRORS, value);
+    if (value != 7)
+      fail($sformatf("PARITY_ERRORS %08h after 7 parity-bad entries were cleared", value));
+    inst_read(RETIRE_INSTANCE, value);
+    if (value[25:13] != 0)
+      fail($sformatf("instance %0d count %0d after its hosts were removed", RETIRE_INSTANCE, value[25:13]));
+    inst_read(MARK_INSTANCE, value);
+    if (value[25:13] != 0)
+      fail($sformatf("instance %0d count %0d after its hosts aged out", MARK_INSTANCE, value[25:13]));
+    reg_write(REG_EVENT_ENABLE, 32'h7E);
+  endtask
+
+  // Rows of several events each, swept at part load. A row's events wait
+  // while the row before it is offered, and lookups read the table meanwhile,
+  // so every age event is checked against the entry placed.
+  task automatic row_event_fields();
+    logic [67:0] expected [$];
+    logic [55:0] key;
+    logic [31:0] value;
+    longint      low_sent;
+    longint      high_seen;
+    int          marked;
+
+    wait_sweep_idle(400);
+    reg_write(REG_EVENT_ENABLE, 32'h08);
+    reg_write(REG_EVENT_LOST, 32'h0);
+    reg_write(REG_PARITY_ERRORS, 32'h0);
+
+    // lookups reading bank 1 of every way
+    for (int number = 0; number < 16; number++)
+      do
+        bank_one_macs[number] = random_mac();
+      while (!reads_bank_one({SWEEP_INSTANCE, bank_one_macs[number]}));
+
+    // groups of full rows, one aged-out host from the second row on
+    marked = 0;
+    for (int group = 0; group < 3; group++)
+      for (int offset = 0; offset < FIELD_ROWS; offset++)
+        for (int position = 0; position < 8; position++) begin
+          logic [9:0] index;
+          index = {1'(position % 2), 9'(40 + 160 * group + offset)};
+          if (offset != 0 && position == 2 * (offset % 4) + 1) begin
+            place_entry(position / 2, index, new_tag(FIELD_INSTANCE), FIELD_ID + 9'(marked), 1'b1, 1'b0, 2'd0, 0,
+                        key);
+            expected.push_back(make_event(EVENT_AGE, FIELD_INSTANCE, key[47:0], FIELD_ID + 9'(marked)));
+            marked++;
+          end else
+            place_filler(position / 2, index, FIELD_INSTANCE);
+        end
+    events.delete();
+
+    // one aging pass at part load
+    burst_gap = 6;
+    burst_kind = 5;
+    reg_write(REG_AGE_INTERVAL, 32'd1);
+    wait_aging_start(low_sent, high_seen);
+    reg_write(REG_AGE_INTERVAL, 32'd0);
+    wait_sweep_idle(400);
+    burst_kind = 0;
+    burst_gap = 1;
+    wait_requests_done();
+    expect_events_exactly(expected, 2000);
+    reg_read(REG_EVENT_LOST, value);
+    if (value != 0)
+      fail($sformatf("EVENT_LOST %08h after rows of several events", value));
+    reg_read(REG_PARITY_ERRORS, value);
+    if (value != 24 * FIELD_ROWS - marked)
+      fail($sformatf("PARITY_ERRORS %08h after %0d parity-bad entries were cleared", value, 24 * FIELD_ROWS - marked));
+    inst_read(FIELD_INSTANCE, value);
+    if (value[25:13] != 0)
+      fail($sformatf("instance %0d count %0d after its hosts aged out", FIELD_INSTANCE, value[25:13]));
     reg_write(REG_EVENT_ENABLE, 32'h7E);
   endtask
 
