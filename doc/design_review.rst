@@ -47,8 +47,8 @@ the implementation run whose record shows it.
 +--------+----------+----------------------------------------------+----------------------------------------------+----------------+------------------+
 | DR-4   | Serious  | Every removal is a read and a write of the   | Removals go before increments during a pass, | Fixed in the   | workload         |
 |        |          | single-port instance table. A pass that      | and the removals of one row are merged by    | specification  |                  |
-|        |          | removed the whole table took 71 us without   | instance, which bounds a pass at 71.2 us     |                |                  |
-|        |          | learns and 107 to 142 us while hosts         | (section 14.2).                              |                |                  |
+|        |          | removed the whole table took 71 us without   | instance, which bounds a pass within the     |                |                  |
+|        |          | learns and 107 to 142 us while hosts         | limit (section 14.2).                        |                |                  |
 |        |          | relearned at full load, above the 100 us     |                                              |                |                  |
 |        |          | limit.                                       |                                              |                |                  |
 +--------+----------+----------------------------------------------+----------------------------------------------+----------------+------------------+
@@ -217,7 +217,7 @@ The review also checked the points below and found them sound.
 | Point                                        | Result                                                         |
 +==============================================+================================================================+
 | Merged decrements of an instance flush       | A row still removes at most 8 entries, merged by instance, so  |
-|                                              | a pass stays within 71.2 us (section 14.2).                    |
+|                                              | a pass stays within the bounds of section 14.2.                |
 +----------------------------------------------+----------------------------------------------------------------+
 | Masking by req_instance                      | Right for hits, because the tag holds the instance. Masked     |
 |                                              | entries are valid, so they are never free.                     |
@@ -249,7 +249,8 @@ sections 8 and 14.2) were made after the RTL freeze, because S1 below was
 found at full lookup load. The change was reviewed in the same way from the
 requirements, the plan and the change, and its findings are S2 and S3. The
 review worked its cases in a simulation of the RTL with behavioural macro
-models, outside the testbench.
+models, outside the testbench. S4 was found later, and its pass was worked
+in a simulation of the same kind.
 
 +--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
 | Case   | Severity | Failing case                                 | Fix, or reason for none                    | Status           | Covered by             |
@@ -274,6 +275,13 @@ models, outside the testbench.
 | S3     | Minor    | Section 14.2 gave about 59 us for any pass   | The figure is limited to passes whose rows | Fixed in the     | None, a statement of   |
 |        |          | at full lookup load beside its bound of      | remove nothing and post no events.         | specification    | the specification      |
 |        |          | 71.2 us.                                     |                                            |                  |                        |
++--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
+| S4     | Minor    | Section 14.2 bounded a pass at 72 us and     | Section 14.2 limits the 72 us to the other | Fixed in the     | None. No bench run     |
+|        |          | then said that a pass with bad count parity  | passes and bounds this one at 10,240       | specification    | makes moves during a   |
+|        |          | can take longer while learns post events,    | cycles (89.0 us) from the learn writes     |                  | pass with bad count    |
+|        |          | with no figure. The aging pass of S1 with    | that the background slots allow in a row.  |                  | parity.                |
+|        |          | every lookup a move of one of 64 keys in its |                                            |                  |                        |
+|        |          | last rows took 8,879 cycles (77.2 us).       |                                            |                  |                        |
 +--------+----------+----------------------------------------------+--------------------------------------------+------------------+------------------------+
 
 The review also checked the points below and found them sound.

@@ -854,18 +854,22 @@ sweep reads the next row while a row's events are offered, and the count
 unit has a place for the count parity events of a whole row (section 8), so
 these terms overlap and a row needs at most 16 cycles. A pass therefore
 needs 512 x 16 = 8,192 cycles, or 71.2 us, and a few cycles more to start
-and end. Removals are served before increments during a pass, so learns do
-not stretch it. A pass therefore ends within 72 us at full lookup load,
-against the limit of 100 us, measured per coverage from its start to its
-end. Learn and move events go ahead of count parity events at the arbiter,
-so while learns post events a pass whose count words have bad parity can
-take longer.
+and end. Removals are served before increments during a pass, so learn
+increments do not stretch it. Unless its count words have bad parity while
+learns post events, a pass therefore ends within 72 us at full lookup load,
+measured per coverage from its start to its end. Learn and move events go
+ahead of count parity events at the arbiter, one for each learn write, and
+in a row of T cycles the learn writes have at most the 6 x T / 20 background
+slots less the sweep's 2. Such a row therefore needs at most
+T = 16 + 6 x T / 20 - 2, or 20 cycles, and such a pass 512 x 20 = 10,240
+cycles, or 89.0 us, and a few cycles more. Both bounds are within the limit
+of 100 us.
 
 The sweep has one row open at a time, from its read to its write-back, and
 takes no more slots when nothing else waits for them. A pass whose rows
 remove nothing and post no events therefore takes about 3,100 cycles at idle
 and about 59 us at full lookup load, whether or not other background work is
-pending. The bound above applies to every pass.
+pending. The bounds above apply to every pass.
 
 14.3 Timing Budgets
 -------------------
@@ -1126,8 +1130,8 @@ No.  Entry                                                       Action
 
 Aging therefore applies only to entries that no flush takes. The removals
 of one row are merged by instance into one decrement, as in the release. A
-row still removes at most 8 entries and posts no more events, so the bound
-of 71.2 us per pass in section 14.2 is unchanged.
+row still removes at most 8 entries and posts no more events, so the
+bounds of section 14.2 are unchanged.
 
 17.8 Flush-Done Event
 ---------------------

@@ -50,7 +50,7 @@ on the final database gives the same setup and hold figures within 1 ps.
 |---|---|---|---|
 | Lookup rate, workload | at least 35.7 Mpps | 42.02 Mpps | 16, bench workload |
 | Lookup latency | at most 8 cycles | 7 cycles | 16, bench workload and sweep_pass |
-| Sweep pass at full load | at most 100 us | 72.96 us, the longest of the five worst passes (aging with 8 entries of 8 instances a row and bad count parity, also aging with good parity and flush with bad parity), read through the ring every 1.0 to 1.5 us | 16, bench sweep_pass |
+| Sweep pass at full load | at most 100 us | 72.96 us, the longest of the five passes of the bench run, none with learns (aging with 8 entries of 8 instances a row and bad count parity, also aging with good parity and flush with bad parity), read through the ring every 1.0 to 1.5 us | 16, bench sweep_pass |
 | Core clock, slow corner setup | 8.70 ns, WNS at least 0 | WNS +0.031 ns (u_scheduler.init_busy to u_way[1].u_bank1 A_DIN[45]); recovery +0.200 ns | 16 |
 | Setup, typical and fast corners | WNS at least 0 | +3.043 ns typical, +3.669 ns fast | 16 |
 | Hold, slow, typical and fast corners | WNS at least 0 | func +0.219, +0.129 and +0.058 ns; shift +0.258, +0.148 and +0.061 ns | 16 |
@@ -91,6 +91,8 @@ item:
   53%, because the event buffers were added inside the frozen outline.
 - The bench reads a pass's time through the ring to about 1.5 us, so no
   test holds a pass to the 8,192 cycles of section 14.2 (review row S2).
+- No bench run makes moves during a pass with bad count parity, which
+  section 14.2 bounds at 10,240 cycles (89.0 us, review row S4).
 - Mutant 105 survives and is argued equivalent at the ports in the run 9
   record.
 - The fenced placement pass is not timing driven while its exclusive
