@@ -193,7 +193,7 @@ include flow/signoff.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: test test-function test-early
-test: test-function xprop ci-place check-cases check-signoff-cases test-early
+test: test-function xprop ci-place check-cases check-signoff-cases check-antenna-cases test-early
 
 test-function:
 	python3 model/gen_cases.py --check

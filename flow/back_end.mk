@@ -28,13 +28,13 @@ $(REPORTS)/4_cts_clock_insertion.txt: $(BUILD)/4_cts.odb scripts/clock_insertion
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-$(STAMPS)/route: $(BUILD)/4_cts.odb flow/route.tcl $(SDC_FUNC) $(SETUP) FORCE
+$(STAMPS)/route: $(BUILD)/4_cts.odb flow/route.tcl flow/diodes.tcl $(SDC_FUNC) $(SETUP) FORCE
 	$(stamp)
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/route
 	$(call run,ROUTE_STEP=global $(OPENROAD) flow/route.tcl,5_1_grt)
 
-$(STAMPS)/detail_route: $(BUILD)/5_1_grt.odb flow/route.tcl $(SETUP) FORCE
+$(STAMPS)/detail_route: $(BUILD)/5_1_grt.odb flow/route.tcl flow/diodes.tcl $(SETUP) FORCE
 	$(stamp)
 
 $(BUILD)/5_route.odb: $(STAMPS)/detail_route

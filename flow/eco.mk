@@ -4,11 +4,13 @@
 # Included from the Makefile, whose variables, stamps and run macro it uses
 .PHONY: eco
 
-# The second round repairs on the extracted wires of the first one's nets
-ECO_ROUNDS        := 5_eco_1 5_eco_2
+# Each round repairs on the extracted wires of the nets that the round before
+# it changed
+ECO_ROUNDS        := 5_eco_1 5_eco_2 5_eco_3
 ECO_INPUT_5_eco_1 := 5_route
 ECO_INPUT_5_eco_2 := 5_eco_1
-ECO_FINAL         := 5_eco_2
+ECO_INPUT_5_eco_3 := 5_eco_2
+ECO_FINAL         := 5_eco_3
 
 eco: $(REPORTS)/5_eco.txt
 	@cat $<
@@ -24,7 +26,7 @@ $(patsubst %,$(BUILD)/%_slow.spef,5_route $(ECO_ROUNDS)): $(BUILD)/%_slow.spef: 
 # ----------------------------------------------------------------------------
 .SECONDEXPANSION:
 $(addprefix $(STAMPS)/,$(ECO_ROUNDS)): $(STAMPS)/%: $(BUILD)/$$(ECO_INPUT_$$*).odb \
-        $(BUILD)/$$(ECO_INPUT_$$*)_slow.spef flow/eco.tcl $(SDC_FUNC) $(SETUP) FORCE
+        $(BUILD)/$$(ECO_INPUT_$$*)_slow.spef flow/eco.tcl flow/diodes.tcl $(SDC_FUNC) $(SETUP) FORCE
 	$(stamp)
 
 $(patsubst %,$(BUILD)/%_grt.odb,$(ECO_ROUNDS)): $(BUILD)/%_grt.odb: $(STAMPS)/%
@@ -33,7 +35,7 @@ $(patsubst %,$(BUILD)/%_grt.odb,$(ECO_ROUNDS)): $(BUILD)/%_grt.odb: $(STAMPS)/%
 # ----------------------------------------------------------------------------
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------------
-$(patsubst %,$(STAMPS)/%_route,$(ECO_ROUNDS)): $(STAMPS)/%_route: $(BUILD)/%_grt.odb flow/eco.tcl $(SETUP) FORCE
+$(patsubst %,$(STAMPS)/%_route,$(ECO_ROUNDS)): $(STAMPS)/%_route: $(BUILD)/%_grt.odb flow/eco.tcl flow/diodes.tcl $(SETUP) FORCE
 	$(stamp)
 
 $(patsubst %,$(BUILD)/%.odb,$(ECO_ROUNDS)): $(BUILD)/%.odb: $(STAMPS)/%_route

@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # Each round reads ECO_INPUT and its SPEFs and writes ECO_OUTPUT, so that a
-# second round repairs on the extracted wires of the first round's new nets
+# round repairs on the extracted wires of the nets that the round before made
 set eco_input  $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 
@@ -58,19 +58,10 @@ if {$::env(ECO_STEP) eq "route"} {
     }
 
     # Rerouted long nets can break the antenna ratio again. Diodes are added
-    # and only their nets routed again, as after the first detailed route.
-    for {set round 1} {$round <= 5} {incr round} {
-        set violations [check_antennas]
-        puts "antenna round $round: $violations nets over the ratio"
-        if {$violations == 0} {
-            break
-        }
-        remove_fillers
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-        global_connect
-        detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -droute_end_iter 16 -verbose 1
-    }
+    # on the nets within 20% of it and only their nets routed again, as after
+    # the first detailed route (flow/diodes.tcl).
+    source $flow_dir/diodes.tcl
+    repair_routed_antennas $report_dir/${eco_output}_drc.rpt 5
     check_antennas -report_file $report_dir/${eco_output}_antenna.rpt
     write_db $build_dir/${eco_output}.odb
     exit
@@ -271,12 +262,19 @@ set dbu [$block getDbUnitsPerMicron]
 foreach net $slow_nets {
     set driver ""
     set loads {}
+    # The database's instance names keep their brackets escaped, which is the
+    # form that get_pins matches. Each load must be found, since a load left
+    # out would stay on the slow net without its antenna diode.
     foreach iterm [$net getITerms] {
-        set pin [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         } elseif {[$iterm isInputSignal]} {
-            lappend loads [get_pins $pin]
+            set found [get_pins -quiet $pin]
+            if {[llength $found] != 1} {
+                error "slew: [llength $found] pins match $pin"
+            }
+            lappend loads $found
         }
     }
     lassign [$driver getLocation] x y
@@ -292,6 +290,10 @@ puts $report [format "%-28s %8d" "nets buffered for slew" [llength $slow_nets]]
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03
 report_slack $report repaired
+
+# A new net or cell at an SRAM's pin gets its antenna diode (flow/diodes.tcl)
+source $flow_dir/diodes.tcl
+set diodes_added [add_macro_diodes]
 
 # ----------------------------------------------------------------------------
 # Legalisation
@@ -313,6 +315,9 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+file delete $report_dir/${eco_output}_macro_diodes.txt
+report_macro_diodes $report_dir/${eco_output}_macro_diodes.txt "after repair" $diodes_added
+puts $report [format "%-28s %8d" "SRAM diodes added" $diodes_added]
 
 # ----------------------------------------------------------------------------
 # Nets to route again

@@ -17,20 +17,10 @@ if {$::env(ROUTE_STEP) eq "detail"} {
     # Antennas after the detailed route
     # The global route's repair left 62 nets over the ratio in run 6, because
     # the detailed router's layer choice differs from the guides'. Diodes are
-    # added on the routed nets and only those nets are routed again. The fill
-    # is taken out meanwhile to make room for the diodes.
-    for {set round 1} {$round <= 3} {incr round} {
-        set violations [check_antennas]
-        puts "antenna round $round: $violations nets over the ratio"
-        if {$violations == 0} {
-            break
-        }
-        remove_fillers
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-        global_connect
-        detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 16 -verbose 1
-    }
+    # added on the routed nets within 20% of the ratio and only those nets are
+    # routed again (flow/diodes.tcl).
+    source $flow_dir/diodes.tcl
+    repair_routed_antennas $report_dir/5_route_drc.rpt 4
     check_antennas -report_file $report_dir/5_route_antenna.rpt
     write_db $build_dir/5_route.odb
     exit
@@ -86,7 +76,18 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.08
+
+# A diode beside each SRAM input and each gate that an SRAM output drives
+# (flow/diodes.tcl), placed before the nets are routed for the detailed
+# router. It comes after repair, because the repair limits count a diode as
+# a load of fanout 1, where the Liberty limit that sign-off holds leaves
+# antenna diodes aside: on the clock tree's database, with a diode at each
+# SRAM pin, 68 nets that fan out to SRAM pins read a fanout of 10 to 16.
+source $flow_dir/diodes.tcl
+file delete $report_dir/5_1_macro_diodes.txt
+set added [add_macro_diodes]
 detailed_placement
+report_macro_diodes $report_dir/5_1_macro_diodes.txt "after repair at global route" $added
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 
 estimate_parasitics -global_routing

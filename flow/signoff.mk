@@ -2,7 +2,7 @@
 # signoff.mk  Hand-off views and the full sign-off run
 # ============================================================================
 # Included from the Makefile, whose variables and run macro it uses
-.PHONY: views signoff check-signoff-cases
+.PHONY: views signoff check-signoff-cases antenna-gds check-antenna-cases
 
 TECH_LEF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 SIGNOFF_OUT  := build/signoff/$(DESIGN)
@@ -85,10 +85,37 @@ signoff:
 	    $(SUPPLY_NETS:%=$(SIGNOFF_OUT)/ir/%.current.csv),grid_current)
 	$(call check,$(PYROAD) scripts/check_outline.py --placed $(BUILD)/3_3_place.odb \
 	    --final $(BUILD)/6_final.odb,outline)
+	$(call check,python3 scripts/antenna_gds.py --gds $(BUILD)/6_final.gds --top $(DESIGN) \
+	    --out build/antenna/final --threads $(THREADS),antenna_gds,^PASS no antenna item)
 
 	@echo
 	@cat $(SUMMARY)
 	@awk '$$2 == "FAIL" { failed = 1 } END { exit failed }' $(SUMMARY)
+
+# ----------------------------------------------------------------------------
+# Antenna ratios in the GDS, with the SRAMs' own metal and gates
+# ----------------------------------------------------------------------------
+# Stands in for the part of the antenna rule that the sign-off command's
+# check_antennas does not see (scripts/antenna_gds.py)
+antenna-gds: $(BUILD)/6_final.gds
+	python3 scripts/antenna_gds.py --gds $< --top $(DESIGN) --out build/antenna/final --threads $(THREADS)
+
+# A gate with a Metal2 plate and no diode, the same with a diode joined only
+# through Metal3, which must both fail, and with the diode joined on Metal2,
+# which must pass
+ANTENNA_CASES := build/antenna/cases
+
+check-antenna-cases:
+	python3 tests/cases/flow/antenna_cases.py $(ANTENNA_CASES)
+	for case in bad high; do \
+	    if python3 scripts/antenna_gds.py --gds $(ANTENNA_CASES)/$$case.gds --top antenna_case \
+	            --out $(ANTENNA_CASES)/$$case --threads 2 > $(ANTENNA_CASES)/$$case.txt 2>&1; then \
+	        echo "antenna check passed the bad case $$case"; exit 1; \
+	    fi; \
+	    grep 'FAIL gate at .*Ant.b_Metal2' $(ANTENNA_CASES)/$$case.txt; \
+	done
+	python3 scripts/antenna_gds.py --gds $(ANTENNA_CASES)/good.gds --top antenna_case \
+	    --out $(ANTENNA_CASES)/good --threads 2
 
 # ----------------------------------------------------------------------------
 # Bad inputs that the grid current and outline checks must reject
