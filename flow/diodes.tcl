@@ -7,16 +7,21 @@
 # check_antennas judges a net by the routed wires and the cells' LEF values.
 # It does not see the metal and the gates inside an SRAM, so a net that joins
 # an SRAM's input can break the kit's antenna rule in the GDS while
-# check_antennas passes: the SRAM's own wire on an input comes to up to 41%
-# of the ratio limit before any routed metal is added. The same holds for a
-# gate that an SRAM output drives, whose only diffusion on the net, the
-# SRAM's driver, the wire may reach on a higher metal only. Each such pin
-# therefore gets an sg13g2_antennanp of its own in the row nearest to it,
-# which the router joins on the lowest layer that reaches the pin.
+# check_antennas passes. The SRAMs' LEFs give their own Metal2 on an input a
+# ratio of up to 72 (A_ADDR[3]), 36% of the limit of 200, before any routed
+# metal is added. A gate that an SRAM output drives is in the same place
+# where the wire reaches the SRAM's driver, its only diffusion on the net,
+# on a higher metal only. Each such pin therefore gets an sg13g2_antennanp of
+# its own, put in the row nearest to it and moved to the nearest free sites
+# by the detailed placement that follows.
 #
-# add_macro_diodes is idempotent: a pin that already has a diode of its net
-# within the radius gets no other, so each ECO round adds diodes only for
-# the pins that its repair moved to new nets or new cells.
+# add_macro_diodes adds a diode for each pin that has none of its net within
+# the radius, so an ECO round adds diodes for the pins that its repair moved
+# to new nets or new cells. It also adds one for a pin whose diode was
+# legalised further away than the radius, in every round: in run 18 the
+# three ECO rounds added 34, 24 and 24 diodes at SRAM inputs, and 21 SRAM
+# inputs ended with their nearest diode 60 to 75 um away and up to 3 diodes
+# more on their nets than SRAM pins.
 
 set macro_diode_master sg13g2_antennanp
 # A diode of the pin's net this close to the pin, and not taken by another
@@ -201,15 +206,16 @@ proc report_macro_diodes {file_name title added} {
 }
 
 # ----------------------------------------------------------------------------
-# Diodes on routed nets within a margin of the ratio
+# Diodes on routed nets, after each detailed route
 # ----------------------------------------------------------------------------
-# check_antennas leaves out the Metal1 inside a cell, which the kit's deck
-# counts. A net just under the ratio by check_antennas can therefore be over
-# it in the GDS: on run 18's first route, a hold buffer's input read 198.5 at
-# Metal3 by check_antennas and 202.3 by scripts/antenna_gds.py. Each round
-# after a detailed route therefore gives a diode to every net within 20% of
-# the ratio, and routes only those nets again. The fill is taken out
-# meanwhile to make room for the diodes.
+# Each round runs repair_antennas with a margin of 20% on the routed wires
+# and routes again only the nets that got a diode. The fill is taken out
+# meanwhile to make room for the diodes. The margin does not reach every net
+# near the ratio: on run 18's final database, repair_antennas with a margin
+# of 20% or 50% added no diode to a hold buffer's input whose cumulative
+# ratio check_antennas read as 198.5 of 200 at Metal3. check_antennas leaves
+# out the Metal1 inside a cell, which the kit's deck counts, and
+# scripts/antenna_gds.py reads 202.3 for that net in the GDS.
 proc antenna_diode_count {} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -228,7 +234,7 @@ proc repair_routed_antennas {drc_report rounds} {
         set added [expr {[antenna_diode_count] - $before}]
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         global_connect
-        puts "antenna round $round: $added diodes for nets within 20% of the ratio"
+        puts "antenna round $round: $added diodes added by repair_antennas with a margin of 20%"
         if {$added == 0} {
             return
         }

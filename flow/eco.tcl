@@ -58,8 +58,8 @@ if {$::env(ECO_STEP) eq "route"} {
     }
 
     # Rerouted long nets can break the antenna ratio again. Diodes are added
-    # on the nets within 20% of it and only their nets routed again, as after
-    # the first detailed route (flow/diodes.tcl).
+    # and only their nets routed again, as after the first detailed route
+    # (flow/diodes.tcl).
     source $flow_dir/diodes.tcl
     repair_routed_antennas $report_dir/${eco_output}_drc.rpt 5
     check_antennas -report_file $report_dir/${eco_output}_antenna.rpt

@@ -17,8 +17,8 @@ if {$::env(ROUTE_STEP) eq "detail"} {
     # Antennas after the detailed route
     # The global route's repair left 62 nets over the ratio in run 6, because
     # the detailed router's layer choice differs from the guides'. Diodes are
-    # added on the routed nets within 20% of the ratio and only those nets are
-    # routed again (flow/diodes.tcl).
+    # added on the routed nets and only those nets are routed again
+    # (flow/diodes.tcl).
     source $flow_dir/diodes.tcl
     repair_routed_antennas $report_dir/5_route_drc.rpt 4
     check_antennas -report_file $report_dir/5_route_antenna.rpt
