@@ -11,7 +11,7 @@ slow corner for setup and at the worse of the slow and fast corners for
 hold, in mode func. For runs 1 to 5 it is measured by the flow's own
 reports (OpenSTA with 5% derates and the SDC's uncertainty), with ideal
 clocks before the clock tree. For run 6 it is the sign-off command's, on
-extracted parasitics, and so are those of runs 9 to 11 and 15 to 17, which the flow's
+extracted parasitics, and so are those of runs 9 to 11 and 15 to 18, which the flow's
 own final report equals within a few ps. Run 8's figures are from
 placement parasitics. Overflow is the global router's total, and DRC is the
 detailed router's count of markers. ``runs/signoff.csv`` holds the main
@@ -38,6 +38,7 @@ Run  Content                                  Stage reached       WNS ns   TNS n
 15   Release 1.1 from an empty build          sign-off            +0.079   0       met     0         0      3,484,914   32,911
 16   Event buffers, new layout and sign-off   sign-off            +0.031   0       met     0         0      3,484,914   34,403
 17   Release 1.2 from an empty build          sign-off            +0.031   0       met     0         0      3,484,914   34,403
+18   Antenna diodes at the SRAMs, new route   sign-off            +0.172   0       met     0         0      3,484,914   37,609
 ===  =======================================  ==================  =======  ======  ======  ========  =====  ==========  ======
 
 The overflow of run 2 comes from a 40-iteration trial, that of run 3 from a
