@@ -108,14 +108,13 @@ parasitics in three rounds, rerouting only the nets that it changes, and
 adds diodes for SRAM pins that its repair moved. Open:
 
 - The antenna check on the GDS fails on two standard-cell nets, at 202.3
-  and 200.1 against 200 (run 18). Both are nets that `check_antennas` reads
-  just under the ratio, since it leaves out the Metal1 inside the cells,
-  and `repair_antennas` with a margin of 20% or 50% gave them no diode.
+  and 200.1 against 200 (run 18). `check_antennas` reads them at 198.5 and
+  199.5, since it leaves out the Metal1 inside the cells, and
+  `repair_antennas` with a margin of 20% or 50% gave them no diode.
 - Each ECO round adds another diode for an SRAM input whose diode was
   legalised more than 60 um from it: in run 18, 21 inputs have their
   nearest diode 60 to 75 um away, and their nets carry up to 3 diodes more
   than SRAM pins.
-
 - Utilisation as placed is 54.5%, 1.5 points above the specification's
   53%, because the event buffers were added inside the frozen outline.
 - The bench reads a pass's time through the ring to about 1.5 us, so no
